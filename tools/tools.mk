@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------
+# tools.mk   Tool commands used by the Makefile
+# ----------------------------------------------------------------------
+
+# Synthesis
+SYNTH        ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+
+# Place and route (takes OpenROAD's command line and Tcl)
+PNR          ?= laypnr
+PNR_THREADS  ?= 8
+PNR_FLAGS    ?= -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# Simulation
+SIM          ?= poppy
+
+# Equivalence
+EQUIV        ?= eqcheck
