@@ -1,0 +1,496 @@
+..
+   ----------------------------------------------------------------------
+   interface.rst   Ports, layouts and registers of Blackcap-RE
+   ----------------------------------------------------------------------
+
+=======================================
+Blackcap-RE Interface Specification
+=======================================
+
+---------
+1  Ports
+---------
+
+Blackcap-RE takes descriptors and levels from mode decision on its west
+edge, returns costs on its east edge, loads committed context sets from the
+entropy coder on its north edge, and is configured over AHB-Lite on its
+south edge. All outputs come from registers, and all data inputs are
+registered next to their pins. Two inputs act within their cycle.
+``res_ready`` is the load enable of the result register, so that a result
+is taken once, and the AHB address phase is decoded from the pins into
+``ahb_hreadyout``. The ready output of each stream is the AND of its
+register with the release of the core reset.
+
+The ports are listed below. The budget is the external delay that the
+constraints apply at the port, relative to the rising edge of its clock.
+
+=================  ===  =====  ============  =================  ===============
+Port               Dir  Width  Clock         Edge               Budget
+=================  ===  =====  ============  =================  ===============
+``clk_core``       in   1                    south-west corner  709 ps period
+``clk_fab``        in   1                    south              2.5 ns period
+``rst_core_n``     in   1      async         south
+``rst_fab_n``      in   1      async         south
+``lvl_valid``      in   1      ``clk_core``  west               320 ps
+``lvl_ready``      out  1      ``clk_core``  west               320 ps
+``lvl_first``      in   1      ``clk_core``  west               320 ps
+``lvl_tag``        in   16     ``clk_core``  west               320 ps
+``lvl_data``       in   128    ``clk_core``  west               320 ps
+``desc_valid``     in   1      ``clk_core``  west               320 ps
+``desc_ready``     out  1      ``clk_core``  west               320 ps
+``desc_data``      in   64     ``clk_core``  west               320 ps
+``res_valid``      out  1      ``clk_core``  east               285 ps
+``res_ready``      in   1      ``clk_core``  east               285 ps
+``res_data``       out  64     ``clk_core``  east               285 ps
+``snap_valid``     in   1      ``clk_core``  north              355 ps
+``snap_ready``     out  1      ``clk_core``  north              355 ps
+``snap_first``     in   1      ``clk_core``  north              355 ps
+``snap_data``      in   256    ``clk_core``  north              355 ps
+``ahb_hsel``       in   1      ``clk_fab``   south              1.1 ns
+``ahb_haddr``      in   12     ``clk_fab``   south              1.1 ns
+``ahb_htrans``     in   2      ``clk_fab``   south              1.1 ns
+``ahb_hwrite``     in   1      ``clk_fab``   south              1.1 ns
+``ahb_hsize``      in   3      ``clk_fab``   south              1.1 ns
+``ahb_hburst``     in   3      ``clk_fab``   south              1.1 ns
+``ahb_hprot``      in   4      ``clk_fab``   south              1.1 ns
+``ahb_hmastlock``  in   1      ``clk_fab``   south              1.1 ns
+``ahb_hready``     in   1      ``clk_fab``   south              1.1 ns
+``ahb_hwdata``     in   32     ``clk_fab``   south              1.1 ns
+``ahb_hrdata``     out  32     ``clk_fab``   south              1.1 ns
+``ahb_hreadyout``  out  1      ``clk_fab``   south              1.1 ns
+``ahb_hresp``      out  1      ``clk_fab``   south              1.1 ns
+``test_mode``      in   1      static        south              1.0 ns in shift
+``scan_en``        in   1      static        south              1.0 ns in shift
+``scan_in``        in   25     both          south              1.0 ns in shift
+``scan_out``       out  25     both          south              1.0 ns in shift
+=================  ===  =====  ============  =================  ===============
+
+Each port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the
+constraints. Scan chains 0 to 23 are clocked by ``clk_core`` and chain 24
+by ``clk_fab``. In the func mode ``test_mode`` and ``scan_en`` are held at
+0, ``scan_in`` is ignored and ``scan_out`` carries no meaning. The
+AHB-Lite inputs ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
+accepted and have no effect.
+
+----------------------
+2  Stream handshakes
+----------------------
+
+The level, descriptor, result and snapshot streams use a valid and ready
+handshake on ``clk_core``. The rules below hold for all four.
+
+* A transfer takes place at a rising edge of ``clk_core`` at which valid
+  and ready are both high.
+* The block samples data and flags only at a transfer. A sender may raise,
+  hold or drop valid, and change its data, in any cycle without a transfer.
+* The ready outputs of the block are registered and do not depend on valid
+  or data in the same cycle.
+* ``res_valid``, once high, stays high with ``res_data`` unchanged until
+  the result is taken, except at a core reset (section 8).
+* ``res_ready`` may change in any cycle. A result is taken at the edge at
+  which ``res_valid`` and ``res_ready`` are high, and is shown once.
+
+The streams have the following limits on rate.
+
+* The level stream sustains one beat every two cycles, because the block
+  writes one 64-bit word a cycle into its level buffers.
+* ``desc_ready`` is low while the queue holds four descriptors, and while
+  a slot that the next descriptor could allocate or read is still in use
+  (section 6.3). Because it is registered, the second condition is taken
+  from the state of the block and can also hold back a descriptor that asks
+  for no slot. It rises again once the candidates already accepted have
+  loaded or stored that slot, which needs no further descriptor.
+* ``snap_ready`` is low while no committed buffer is free (section 6.2).
+  While a lane loads from the committed SRAM, the snapshot port takes at
+  most one beat in two cycles.
+
+Each accepted descriptor returns one result, unless a core reset comes
+first.
+
+--------------------------------
+3  Descriptors and level packets
+--------------------------------
+
+A descriptor is one 64-bit word on ``desc_data``, laid out as the table
+below shows (``re_pkg::desc_t``).
+
+=======  ==================  ==========================================================
+Bits     Field               Meaning
+=======  ==================  ==========================================================
+[15:0]   ``tag``             identifies the candidate and its result
+[31:16]  ``start_tag``       candidate whose end set is the start set (``start_src`` 2)
+[33:32]  ``start_src``       0 init, 1 committed, 2 end set of ``start_tag``, 3 none
+[35:34]  ``log2_width_m2``   log2 of W, less 2 (W = 4, 8, 16, 32)
+[37:36]  ``log2_height_m2``  log2 of H, less 2
+[38]     ``split_vertical``  0 horizontal (strips W x H/N), 1 vertical (W/N x H)
+[39]     ``dep_quant``       dependent quantization in use
+[40]     ``sign_hiding``     sign hiding in use, ignored when ``dep_quant`` is 1
+[41]     ``keep_end_set``    keep the end set of this candidate in a slot (section 6.3)
+[63:42]  reserved            ignored
+=======  ==================  ==========================================================
+
+A level packet carries the W x H levels of one candidate in raster order,
+row by row with W levels a row, as 16-bit two's complement values with
+magnitudes up to 32,768. Each 128-bit beat holds eight levels, level j of
+the beat at bits [16j + 15 : 16j], so a packet has W x H / 8 beats.
+``lvl_first`` is 1 on beat 0 and 0 on all others, and ``lvl_tag`` on
+beat 0 carries the tag of the candidate. ``lvl_tag`` is ignored on other
+beats.
+
+Packets are paired with descriptors in order. While a first beat is
+expected, ``lvl_ready`` is high only when a descriptor without levels is
+queued and a lane buffer is free, and the packet belongs to the oldest such
+descriptor. A 4x4 descriptor also takes its packet of two beats. The framing rules are listed below.
+
+* A packet whose ``lvl_tag`` differs from the tag of that descriptor is
+  consumed up to the next first beat and discarded, and
+  ``lvl_framing_error`` is set. The descriptor waits for a packet with its
+  tag.
+* A beat without ``lvl_first`` that arrives while a first beat is expected
+  is dropped, and ``lvl_framing_error`` is set.
+* A first beat that arrives before the current packet is complete sets
+  ``lvl_framing_error``. The current candidate is completed with its
+  missing levels taken as zero and is flagged ``malformed``, and the new
+  packet starts at that beat.
+
+--------------
+4  Snapshots
+--------------
+
+A snapshot is one committed context set from the entropy coder, sent as 15
+beats on ``snap_data``. Beat w carries context word w in the layout of the
+Blackcap-RE Specification, section 2.3, and ``snap_first`` marks beat 0.
+The framing rules are listed below.
+
+* A beat without ``snap_first`` that arrives while a first beat is expected
+  is dropped, and ``snap_framing_error`` is set.
+* A first beat that arrives before the current snapshot is complete sets
+  ``snap_framing_error``. The incomplete snapshot is abandoned, does not
+  become current and does not step the generation, and the new snapshot
+  starts at that beat.
+
+A snapshot takes effect at its 15th beat (section 6.2).
+
+------------
+5  Results
+------------
+
+A result is one 64-bit word on ``res_data``, laid out as the table below
+shows (``re_pkg::result_t``).
+
+=======  ==============  =============================================================
+Bits     Field           Meaning
+=======  ==============  =============================================================
+[15:0]   ``tag``         tag of the descriptor
+[16]     ``no_start``    the start set was not valid
+[17]     ``tag_miss``    the named end set was not found
+[18]     ``uncodable``   all strips were zero
+[19]     ``malformed``   4x4 descriptor, or packet cut short by an early first beat
+[23:20]  ``generation``  committed generation current when the descriptor was accepted
+[63:24]  ``cost``        40 bits, in units of 1/32768 bit
+=======  ==============  =============================================================
+
+The cost follows the Blackcap-RE Specification, section 2, for a candidate
+with a valid start set. The special cases are listed below, and
+``no_start`` takes precedence over all others.
+
++---------------------------+-------------------+---------------------------------------------+
+| Case                      | Flags             | Cost and end set                            |
++===========================+===================+=============================================+
+| start set not valid       | ``no_start``      | cost 0, no context is updated, and a slot   |
+| (section 6.1)             |                   | that the candidate asked for is stored as   |
+|                           |                   | not ok                                      |
++---------------------------+-------------------+---------------------------------------------+
+| 4x4 descriptor            | ``no_start``,     | as for ``no_start``, and ``tag_miss`` is 0  |
+|                           | ``malformed``     |                                             |
++---------------------------+-------------------+---------------------------------------------+
+| packet cut short          | ``malformed``     | missing levels are zero, normal cost        |
++---------------------------+-------------------+---------------------------------------------+
+| all strips zero, start    | ``uncodable``     | cost 2^40 - 1, no context is updated, and   |
+| set valid                 |                   | the end set is the start set                |
++---------------------------+-------------------+---------------------------------------------+
+| named end set not found,  | ``tag_miss``      | normal cost from the committed set          |
+| committed set valid       |                   |                                             |
++---------------------------+-------------------+---------------------------------------------+
+| named end set not found,  | ``tag_miss``,     | as for ``no_start``                         |
+| committed set not valid   | ``no_start``      |                                             |
++---------------------------+-------------------+---------------------------------------------+
+
+Results leave in order of completion, which can differ from the order of
+acceptance because the lanes work on candidates of different sizes. Results
+that complete in the same cycle leave in rotating lane order. The receiver
+must match results to descriptors by tag.
+
+----------------
+6  Start sets
+----------------
+
+The start set of a candidate is bound in the cycle in which its descriptor
+is accepted. The result of each candidate depends only on the order in
+which descriptors and snapshots are accepted and on the register writes
+that have completed, and not on the timing of the lanes.
+
+6.1  Binding
+~~~~~~~~~~~~
+
+The binding for each start source is given below.
+
++----------------+----------------------------------------------------------------------------+
+| ``start_src``  | Start set                                                                  |
++================+============================================================================+
+| 0              | the init set, when ``CTRL.init_valid`` is 1 at acceptance, and otherwise   |
+|                | none (``no_start``)                                                        |
++----------------+----------------------------------------------------------------------------+
+| 1              | the current committed buffer, when a snapshot has completed since the last |
+|                | core reset, and otherwise none (``no_start``)                              |
++----------------+----------------------------------------------------------------------------+
+| 2              | the slot holding ``start_tag`` (the most recently allocated one if several |
+|                | do), and otherwise the current committed buffer with ``tag_miss``, or none |
+|                | with ``tag_miss`` and ``no_start``                                         |
++----------------+----------------------------------------------------------------------------+
+| 3              | none (``no_start``)                                                        |
++----------------+----------------------------------------------------------------------------+
+
+A candidate bound to a slot that is allocated but not yet stored waits until
+it is stored. A candidate bound to a slot stored as not ok returns
+``no_start``.
+
+6.2  Committed generations
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps three committed buffers. A snapshot is written into a
+buffer that is neither current nor bound to a candidate that has still to
+load it. At its 15th beat that buffer becomes current and the 4-bit
+generation count steps by one, wrapping from 15 to 0. The new buffer is used
+by descriptors accepted from the next cycle on. The generation is 0 after a
+core reset and 1 after the first snapshot. A buffer is released by a
+candidate when the load of that candidate completes.
+
+6.3  End-set slots
+~~~~~~~~~~~~~~~~~~
+
+The block keeps four end-set slots, which belong to no lane. Slots are
+allocated round robin, in order of acceptance, to descriptors with
+``keep_end_set`` set. On acceptance the slot takes the tag of the
+descriptor and becomes allocated and not stored. It is stored when the
+candidate has finished, with the end set of the candidate. A candidate with
+``no_start`` stores its slot as not ok, and an uncodable candidate stores
+its start set.
+
+A slot is in use while a candidate bound to it has still to load it, or
+while it is allocated and not yet stored. ``desc_ready`` stays low while
+the slot under the allocation pointer is in use, so a slot is not
+overwritten before its readers have loaded it. It also stays low while a
+candidate that took the slot it reads has not yet loaded the old contents,
+so that a later descriptor naming the new tag waits. A descriptor whose start set
+is the slot that its own ``keep_end_set`` takes starts from the old
+contents of that slot.
+
+A chain of candidates is formed by setting ``keep_end_set`` on each
+candidate and naming its tag in ``start_tag`` of the next. A candidate
+that names a tag which asked for no slot, or whose slot has been reallocated,
+gets ``tag_miss``.
+
+--------------
+7  Registers
+--------------
+
+The register bank is reached over AHB-Lite on ``clk_fab``. The map is given
+below. Offsets are byte addresses on ``ahb_haddr``.
+
++-------------+-----------+-----------+-------------+----------------------------------------+
+| Offset      | Name      | Access    | Reset       | Fields                                 |
++=============+===========+===========+=============+========================================+
+| 0x000       | ID        | RO        | 0x42435245  | block identifier                       |
++-------------+-----------+-----------+-------------+----------------------------------------+
+| 0x004       | CTRL      | RW        | 0           | [0] ``init_valid``                     |
++-------------+-----------+-----------+-------------+----------------------------------------+
+| 0x008       | STATUS    | RO, W1C   | 0           | [0] ``lvl_framing_error`` (W1C), [1]   |
+|             |           |           |             | ``snap_framing_error`` (W1C), [2]      |
+|             |           |           |             | ``init_in_use``, [3]                   |
+|             |           |           |             | ``committed_valid``, [7:4]             |
+|             |           |           |             | ``generation``                         |
++-------------+-----------+-----------+-------------+----------------------------------------+
+| 0x00C       | CORE_RST  | W1C       | 1           | [0] ``core_reset_seen``                |
++-------------+-----------+-----------+-------------+----------------------------------------+
+| 0x100 + 4k, | INIT      | RW        | 0           | contexts 4k to 4k + 3, one a byte, 7   |
+| k = 0 to 36 |           |           |             | bits at [8j + 6 : 8j]                  |
++-------------+-----------+-----------+-------------+----------------------------------------+
+
+The fields behave as follows.
+
+* ``init_valid`` makes the init set valid for descriptors accepted after
+  the write takes effect (section 6.1).
+* ``init_in_use`` is 1 while an accepted candidate bound to the init set
+  has not completed its load.
+* ``committed_valid`` is 1 once a snapshot has completed since the last
+  core reset, and ``generation`` is the current generation count.
+* ``core_reset_seen`` is set by each core reset and is 1 after a fabric
+  reset. It is served in the fabric domain, so it can be read while the
+  core is in reset.
+* In INIT, bit 7 of each byte reads 0. Word 36 holds only context 144 in
+  byte 0, and its other bytes read 0. Writes to these bits, and to
+  read-only fields, are ignored.
+
+All registers other than CORE_RST are in ``clk_core`` and are reached
+through the bridge. CTRL, STATUS and INIT are cleared by a core reset and
+kept through a fabric reset.
+
+The AHB-Lite responses are listed below (AMBA 3 AHB-Lite Protocol
+Specification, slave transfer responses).
+
+* IDLE and BUSY transfers get an OKAY response without wait states.
+* A transfer through the bridge holds ``ahb_hreadyout`` low until the
+  bridge answers. The number of wait states is not fixed, because the
+  request and the acknowledge each pass a two-flop synchronizer in the
+  receiving domain. Back-to-back transfers are spaced further, since both
+  signals return to low before the next request.
+* A transfer with ``ahb_hsize`` other than 32 bits, to an unmapped or
+  unaligned address, or through the bridge while the core is in reset,
+  gets the two-cycle ERROR response. A write that gets ERROR changes
+  nothing.
+
+-----------
+8  Resets
+-----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in the domain that it resets. No port accepts a transfer while
+the logic behind it is in reset.
+
+A core reset alone clears the lanes, the queue, the start sets, the slots
+and the register bank, as the Blackcap-RE Specification, section 4.2
+states. Candidates accepted before it return no result, and a result not
+yet taken is lost. A fabric reset alone clears the AHB slave and the fabric
+half of the bridge, and the core streams go on unaffected.
+
+The behaviour of each port around a reset is given below. An edge is a
+rising edge of the clock of the port, counted from the release of the reset
+pin.
+
++-------------------+------------------------------------+------------------------------------+
+| Ports             | During the reset                   | After the release                  |
++===================+====================================+====================================+
+| ``desc_ready``,   | low from the assertion of          | rise no earlier than the second    |
+| ``snap_ready``,   | ``rst_core_n``                     | edge. ``desc_ready`` and           |
+| ``lvl_ready``     |                                    | ``snap_ready`` are high from the   |
+| (core reset)      |                                    | third edge at the latest, and      |
+|                   |                                    | ``lvl_ready`` then follows section |
+|                   |                                    | 3                                  |
++-------------------+------------------------------------+------------------------------------+
+| ``res_valid``,    | ``res_valid`` is low from the      | ``res_valid`` is low until a new   |
+| ``res_ready``     | first edge after the assertion,    | candidate completes, and           |
+| (core reset)      | and a result shown in that cycle   | ``res_ready`` has no effect until  |
+|                   | may be taken at that edge          | then                               |
++-------------------+------------------------------------+------------------------------------+
+| level stream      | no transfer                        | beats are dropped until a first    |
+| (core reset)      |                                    | beat, setting                      |
+|                   |                                    | ``lvl_framing_error``              |
++-------------------+------------------------------------+------------------------------------+
+| snapshot stream   | no transfer                        | beats are dropped until a first    |
+| (core reset)      |                                    | beat, setting                      |
+|                   |                                    | ``snap_framing_error``, and no     |
+|                   |                                    | committed set is valid             |
++-------------------+------------------------------------+------------------------------------+
+| descriptor stream | no transfer                        | a descriptor offered in the first  |
+| (core reset)      |                                    | cycle is accepted when             |
+|                   |                                    | ``desc_ready`` rises. It returns   |
+|                   |                                    | ``no_start``, with ``tag_miss``    |
+|                   |                                    | for ``start_src`` 2, unless CTRL   |
+|                   |                                    | has been written since             |
++-------------------+------------------------------------+------------------------------------+
+| AHB-Lite (core    | transfers through the bridge, and  | an access in the first cycles ends |
+| reset)            | one pending at the assertion, end  | with ERROR or completes, and from  |
+|                   | with ERROR, and CORE_RST answers   | the fourth ``clk_fab`` edge after  |
+|                   | OKAY                               | ``rst_core_n`` rises it completes. |
+|                   |                                    | CORE_RST reads 1, and INIT and     |
+|                   |                                    | CTRL read 0                        |
++-------------------+------------------------------------+------------------------------------+
+| AHB-Lite (fabric  | ``ahb_hreadyout`` high and         | an address phase in the first      |
+| reset)            | ``ahb_hresp`` low, and the master  | cycle is captured, its data phase  |
+|                   | must keep ``ahb_hready`` high      | is held with ``ahb_hreadyout`` low |
+|                   |                                    | until it completes, and CORE_RST   |
+|                   |                                    | reads 1                            |
++-------------------+------------------------------------+------------------------------------+
+| core streams      | unaffected                         | unaffected                         |
+| (fabric reset)    |                                    |                                    |
++-------------------+------------------------------------+------------------------------------+
+
+A transfer through the bridge that is in flight when a fabric reset is
+asserted is abandoned. Whether a write that had already reached the core is
+applied is free.
+
+----------------------------
+9  Requests that can meet
+----------------------------
+
+The outcome wherever requests can meet on one address or resource is
+listed below. Where the order is free, no result depends on it.
+
++----------------------------+----------------------------------------------------------------+
+| Requests                   | Outcome                                                        |
++============================+================================================================+
+| snapshot beat and lane     | they take turns cycle by cycle while both wait, and which goes |
+| load, committed SRAM       | first is free. A load of 15 words takes at most 30 cycles.     |
++----------------------------+----------------------------------------------------------------+
+| snapshot completing in the | the descriptor is bound to the previous committed buffer and   |
+| cycle a descriptor is      | generation, and descriptors accepted from the next cycle on    |
+| accepted                   | get the new ones                                               |
++----------------------------+----------------------------------------------------------------+
+| snapshot and a bound       | a snapshot writes neither the current buffer nor a bound one,  |
+| committed buffer           | and ``snap_ready`` is low while no buffer is free              |
++----------------------------+----------------------------------------------------------------+
+| store and load of one      | the store of all 15 words runs first, then the load, 30 cycles |
+| lane, both on the end-set  | in all                                                         |
+| SRAM                       |                                                                |
++----------------------------+----------------------------------------------------------------+
+| store and load of a lane   | one job of 15 cycles, in which the store takes the old value   |
+| on different SRAMs         | of each word in the cycle the load replaces it                 |
++----------------------------+----------------------------------------------------------------+
+| jobs of several lanes on   | one lane at a time, and the order among waiting lanes is free  |
+| the load and store buses   |                                                                |
++----------------------------+----------------------------------------------------------------+
+| load from a slot that is   | the load waits until the slot is stored                        |
+| allocated but not stored   |                                                                |
++----------------------------+----------------------------------------------------------------+
+| allocation of a slot that  | ``desc_ready`` stays low until the slot is free                |
+| is still in use            |                                                                |
++----------------------------+----------------------------------------------------------------+
+| descriptor naming the slot | it starts from the old contents of the slot                    |
+| that its own               |                                                                |
+| ``keep_end_set`` takes     |                                                                |
++----------------------------+----------------------------------------------------------------+
+| several slots holding the  | the most recently allocated slot is used                       |
+| named tag                  |                                                                |
++----------------------------+----------------------------------------------------------------+
+| writer and sequencer on    | cannot meet, because they always use opposite buffers          |
+| one lane buffer            |                                                                |
++----------------------------+----------------------------------------------------------------+
+| lanes finishing in the     | results leave in rotating lane order, each at most 3 cycles    |
+| same cycle, result port    | later with ``res_ready`` high                                  |
++----------------------------+----------------------------------------------------------------+
+| INIT written while a       | the write takes effect at once, and the candidate takes each   |
+| candidate loads the init   | word as its load reads it, so the set can mix old and new      |
+| set                        | words. Software avoids this by writing INIT only while         |
+|                            | ``init_in_use`` is 0.                                          |
++----------------------------+----------------------------------------------------------------+
+| CTRL written in the cycle  | the descriptor is bound with the value before the write        |
+| a descriptor is accepted   |                                                                |
++----------------------------+----------------------------------------------------------------+
+| STATUS or CORE_RST cleared | the bit stays set                                              |
+| in the cycle a new event   |                                                                |
+| sets the bit               |                                                                |
++----------------------------+----------------------------------------------------------------+
+| first beat of a new packet | the current candidate is completed with zeros and flagged      |
+| before the current one is  | ``malformed``, and the new packet starts                       |
+| complete                   |                                                                |
++----------------------------+----------------------------------------------------------------+
+| level packet with a tag    | the packet is discarded, and the descriptor keeps waiting      |
+| that does not match        |                                                                |
++----------------------------+----------------------------------------------------------------+
+| core reset in mid-traffic  | as section 8 states, and no candidate accepted before it       |
+|                            | returns a result                                               |
++----------------------------+----------------------------------------------------------------+
+| fabric reset in            | as section 8 states, and the core streams are unaffected       |
+| mid-traffic                |                                                                |
++----------------------------+----------------------------------------------------------------+

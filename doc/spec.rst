@@ -1,0 +1,910 @@
+..
+   ----------------------------------------------------------------------
+   spec.rst   Specification of the Blackcap-RE rate estimator
+   ----------------------------------------------------------------------
+
+=============================
+Blackcap-RE Specification
+=============================
+
+----------
+1  Design
+----------
+
+Blackcap-RE estimates the bit cost of intra sub-partition (ISP) candidates
+for the luma residual of a VVC encoder. Mode decision sends each candidate
+as a 64-bit descriptor and a packet of quantized 16-bit levels. The block
+codes the two or four strips of the candidate in order, with the CABAC
+context states carried from one strip to the next as the entropy coder will
+carry them, and returns the cost in units of 1/32768 bit. The chip holds two
+copies, one for each encoding pipe.
+
+The block is one flat hard macro on ASAP7 with the top module
+``blackcap_re``. The core clock ``clk_core`` runs at 1.41 GHz (709 ps) and
+the fabric clock ``clk_fab`` at 400 MHz. Four identical lanes
+(``LANES = 4``) work side by side, each on a separate candidate, at one
+coefficient position per cycle. The planned size is about 84,000 placed
+cells and ten SRAM macros.
+
+The ports, the descriptor, level, result and snapshot layouts, the register
+map and the behaviour at the ports are given in the Blackcap-RE Interface
+Specification. This document fixes the cost that the block computes, the
+architecture, and the physical plan.
+
+The units are listed in the table below.
+
++-------------------------------+--------------------------------+---------------------------+
+| Unit                          | Modules                        | Copies                    |
++===============================+================================+===========================+
+| Coefficient buffers and strip | ``cb_writer``, ``lane_seq``,   | one writer, and per lane  |
+| sequencer                     | ``lvl_buf_ram``                | one sequencer and two     |
+|                               |                                | buffers                   |
++-------------------------------+--------------------------------+---------------------------+
+| Template unit                 | ``lane_tpl``                   | per lane                  |
++-------------------------------+--------------------------------+---------------------------+
+| Context register file         | ``lane_ctx``                   | per lane                  |
++-------------------------------+--------------------------------+---------------------------+
+| Fractional-bit lookup and     | ``lane_cost``                  | per lane                  |
+| cost accumulators             |                                |                           |
++-------------------------------+--------------------------------+---------------------------+
+| Combiner                      | ``lane_comb``                  | per lane                  |
++-------------------------------+--------------------------------+---------------------------+
+| AHB-Lite register bank        | ``ahb_slave``, ``ahb_bridge``, | one                       |
+|                               | ``reg_bank``                   |                           |
++-------------------------------+--------------------------------+---------------------------+
+| Snapshot manager              | ``snap_mgr``, ``snap_ram``     | one                       |
++-------------------------------+--------------------------------+---------------------------+
+| Result arbiter                | ``res_arb``                    | one                       |
++-------------------------------+--------------------------------+---------------------------+
+| Lane wrapper                  | ``lane``                       | per lane                  |
++-------------------------------+--------------------------------+---------------------------+
+| Clock gate, synchronizers     | ``clk_gate``, ``reset_sync``,  | as needed                 |
+|                               | ``sync_2ff``                   |                           |
++-------------------------------+--------------------------------+---------------------------+
+
+Shared types are in ``re_pkg``, and the constant tables of section 2.3 and
+section 2.4 are in ``re_tables_pkg``.
+
+-------------------
+2  Cost definition
+-------------------
+
+The cost of a candidate is the number of bits, in units of 1/32768 bit, that
+CABAC spends on the regular residual coding of its N luma transform blocks
+(Versatile Video Coding, clause 7.3.11.11, without transform skip) and on
+their ``tu_y_coded_flag`` bins. Nothing else of the coding unit is costed.
+The rules below fix the cost bit for bit, and the reference model and the
+RTL implement them as written.
+
+2.1  Candidates and strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is a coding unit (CU) of W x H luma samples with W and H in
+{4, 8, 16, 32}, except 4x4. A horizontal split gives N strips of
+W x H/N samples and a vertical split gives N strips of W/N x H samples.
+N is 2 for 4x8 and 8x4 and 4 for all other shapes. Strip k (k = 0 to N - 1)
+starts at CU sample (0, k h) for a horizontal split and (k w, 0) for a
+vertical split, where w x h is the strip size. Strips are coded in the
+order 0 to N - 1.
+
+Each strip of log2 size (lw, lh) is divided into coefficient groups (CGs)
+of log2 size (sbw, sbh), derived as in the residual coding syntax
+(Versatile Video Coding, clause 7.3.11.11)::
+
+    sb = (min(lw, lh) < 2) ? 1 : 2
+    sbw = sb
+    sbh = sb
+    if (lw + lh > 3)
+        if (lw < 2)       { sbw = lw; sbh = 4 - lw }
+        else if (lh < 2)  { sbh = lh; sbw = 4 - lh }
+
+All strips of this block hold at least 16 samples, so each CG holds
+16 coefficients. The table below lists all 30 cases. The CG grid is given
+as columns x rows, and the last column is the context-coded bin budget of
+section 2.6.
+
+=====  =====  =====  ======  ====  =======  ======
+CU     Split  Strip  Strips  CG    CG grid  Budget
+=====  =====  =====  ======  ====  =======  ======
+4x8    H      4x4    2       4x4   1x1      28
+4x8    V      2x8    2       2x8   1x1      28
+4x16   H      4x4    4       4x4   1x1      28
+4x16   V      1x16   4       1x16  1x1      28
+4x32   H      4x8    4       4x4   1x2      56
+4x32   V      1x32   4       1x16  1x2      56
+8x4    H      8x2    2       8x2   1x1      28
+8x4    V      4x4    2       4x4   1x1      28
+8x8    H      8x2    4       8x2   1x1      28
+8x8    V      2x8    4       2x8   1x1      28
+8x16   H      8x4    4       4x4   2x1      56
+8x16   V      2x16   4       2x8   1x2      56
+8x32   H      8x8    4       4x4   2x2      112
+8x32   V      2x32   4       2x8   1x4      112
+16x4   H      16x1   4       16x1  1x1      28
+16x4   V      4x4    4       4x4   1x1      28
+16x8   H      16x2   4       8x2   2x1      56
+16x8   V      4x8    4       4x4   1x2      56
+16x16  H      16x4   4       4x4   4x1      112
+16x16  V      4x16   4       4x4   1x4      112
+16x32  H      16x8   4       4x4   4x2      224
+16x32  V      4x32   4       4x4   1x8      224
+32x4   H      32x1   4       16x1  2x1      56
+32x4   V      8x4    4       4x4   2x1      56
+32x8   H      32x2   4       8x2   4x1      112
+32x8   V      8x8    4       4x4   2x2      112
+32x16  H      32x4   4       4x4   8x1      224
+32x16  V      8x16   4       4x4   2x4      224
+32x32  H      32x8   4       4x4   8x2      448
+32x32  V      8x32   4       4x4   2x8      448
+=====  =====  =====  ======  ====  =======  ======
+
+A strip holds at most 16 CGs.
+
+2.2  Scan order
+~~~~~~~~~~~~~~~
+
+Positions are ordered by the up-right diagonal scan (Versatile Video
+Coding, clause 6.5.3). For a block of bw x bh positions the forward order
+is built as follows::
+
+    i = 0; x = 0; y = 0
+    while (i < bw * bh)
+        while (y >= 0)
+            if (x < bw && y < bh) { scan[i] = (x, y); i = i + 1 }
+            y = y - 1; x = x + 1
+        y = x; x = 0
+
+The CG grid of a strip is ordered by the same rule applied to the grid, and
+the positions inside a CG by the rule applied to the CG shape. The scan
+index of a position is 16 times the forward index of its CG plus its
+forward index inside the CG. Coding runs in reverse. CGs are coded from the
+CG that holds the last significant position (``lastSubBlock``) down to CG 0,
+and positions from 15 down to 0, starting in the last CG at the last
+significant position (``lastScanPos``).
+
+2.3  Context states
+~~~~~~~~~~~~~~~~~~~
+
+Each lane holds the 145 luma contexts of residual coding. A context has two
+probability states, ``s0`` (pStateIdx0, 10 bits) and ``s1`` (pStateIdx1,
+14 bits). The context index c is the base of its array plus the ctxInc of
+the bin, and the arrays are placed as the table below shows.
+
+==========  ====================================================  ========  =================
+Index c     Syntax element (luma)                                 Contexts  Updated by
+==========  ====================================================  ========  =================
+0 to 35     ``sig_coeff_flag``, three quantizer-state sets of 12  36        position pipeline
+36 to 56    ``abs_level_gtx_flag[n][0]`` (gt1)                    21        position pipeline
+57 to 77    ``par_level_flag``                                    21        position pipeline
+78 to 98    ``abs_level_gtx_flag[n][1]`` (gt3)                    21        position pipeline
+99 to 100   ``sb_coded_flag`` (csbf)                              2         combiner
+101 to 120  ``last_sig_coeff_x_prefix``                           20        combiner
+121 to 140  ``last_sig_coeff_y_prefix``                           20        combiner
+141 to 144  ``tu_y_coded_flag`` (cbf)                             4         combiner
+==========  ====================================================  ========  =================
+
+A context set travels as 15 context words of 256 bits, on the load and
+store buses, on the snapshot port and in the snapshot SRAMs. Context c
+lies in word c / 10 (integer division) at bits
+[24 (c mod 10) + 23 : 24 (c mod 10)]. Within its field, ``s0`` takes bits
+[9:0] and ``s1`` bits [23:10]. Fields that hold no context (bits [255:240]
+of each word, and bits [239:120] of word 14) are written as zero by the
+block and ignored on input.
+
+Each context adapts with two window shifts (Versatile Video Coding,
+clause 9.3.2.2). The standard assigns a shift index ``shiftIdx`` to each
+context, and the shifts follow from it::
+
+    shift0 = (shiftIdx >> 2) + 2
+    shift1 = (shiftIdx & 3) + 3 + shift0
+
+The 145 pairs are constants of the RTL, in the arrays ``CTX_SHIFT0`` and
+``CTX_SHIFT1`` of the package ``re_tables_pkg`` (``rtl/re_tables_pkg.sv``).
+The package is generated by ``model/gen_tables.tcl`` from the standard's
+shiftIdx tables and is not edited by hand.
+
+A bin b updates its context as in the state transition process (Versatile
+Video Coding, clause 9.3.4.3.2.2)::
+
+    s0' = s0 - (s0 >> shift0) + ((1023 * b) >> shift0)
+    s1' = s1 - (s1 >> shift1) + ((16383 * b) >> shift1)
+
+An init set is built from one 7-bit value ``p`` (preCtxState) for each
+context, which software computes from the initValue and the slice QP
+(Versatile Video Coding, clause 9.3.2.2). The states are ``s0 = p << 3``
+and ``s1 = p << 7``.
+
+2.4  Fractional bits
+~~~~~~~~~~~~~~~~~~~~
+
+The cost of a context-coded bin is looked up from the state of its context
+before the bin updates it. The probability index is taken from the upper
+bits of the combined state::
+
+    pState = s1 + 16 * s0          (15 bits)
+    idx    = pState >> 8           (0 to 127)
+
+    cost(b = 1) = FRAC_BITS[idx]
+    cost(b = 0) = FRAC_BITS[127 - idx]
+
+The table ``FRAC_BITS`` has 128 entries of 19 bits, defined by this design
+rather than by the standard::
+
+    FRAC_BITS[i] = floor(0.5 + 32768 * -log2((i + 0.5) / 128))
+
+It lies in ``re_tables_pkg`` beside the window shifts, from the same
+generator. Entry 0 is 262,144, entry 63 is 33,139, entry 64 is 32,400 and
+entry 127 is 185. No entry lies on a rounding tie, because log2(2i + 1) is
+irrational for i > 0. A bypass bin costs 32,768. The cost of a candidate is
+accumulated in 40 bits.
+
+2.5  Strip-level bins
+~~~~~~~~~~~~~~~~~~~~~
+
+The combiner costs three kinds of bins for each strip. Their arrays are
+disjoint from those of the position pipeline, so only the order within each
+array affects the cost. Within an array the bins are coded strip by strip
+in strip order.
+
+**Coded block flag.** A strip has ``cbf = 1`` when it holds a non-zero
+level. The ``tu_y_coded_flag`` of strip k uses ctxInc ``2 + cbf(k - 1)``,
+with ``cbf(-1) = 0`` (Versatile Video Coding, clause 9.3.4.2.1, the ctxInc
+assignment for ISP). The flag is coded for each strip, except for the last
+strip when all earlier strips have ``cbf = 0``. That flag is inferred to be
+1 and costs nothing. Only contexts 143 and 144 of the array are used. A
+strip with ``cbf = 0`` costs its flag and nothing else. A candidate in which
+all strips are zero cannot be coded and is reported as described in the
+Blackcap-RE Interface Specification, section 5.
+
+**Last position.** ``LastSignificantCoeffX`` and ``LastSignificantCoeffY``
+are the strip coordinates of the non-zero level with the highest scan index.
+Each component v is binarized against its log2 strip size l (lw for X, lh
+for Y) as in clause 9.3.3 and clause 7.4.11.11 of Versatile Video Coding.
+A component with l = 0 is not coded. Otherwise::
+
+    cMax      = (min(l, 5) << 1) - 1
+    groupIdx  = {0,1,2,3,4,4,5,5,6,6,6,6,7,7,7,7,
+                 8,8,8,8,8,8,8,8,9,9,9,9,9,9,9,9}     (v = 0 to 31)
+    prefix    = groupIdx[v]
+    bins      = prefix + (prefix < cMax ? 1 : 0)      (bin j is 1 for j < prefix)
+    suffix    = (prefix > 3) ? (prefix >> 1) - 1 : 0  (bypass bins)
+
+The prefix bins are context coded (Versatile Video Coding,
+clause 9.3.4.2.4)::
+
+    offsetY   = {0, 0, 3, 6, 10, 15}
+    ctxOffset = offsetY[l - 1]
+    ctxShift  = (l + 1) >> 2
+    ctxInc(j) = (j >> ctxShift) + ctxOffset
+
+X uses the ``last_sig_coeff_x_prefix`` array and Y the
+``last_sig_coeff_y_prefix`` array.
+
+**Coded sub-block flag.** For each CG i with 0 < i < ``lastSubBlock`` a
+``sb_coded_flag`` is coded, with bin 1 when the CG holds a non-zero level.
+The flags of CG ``lastSubBlock`` and CG 0 are inferred to be 1 and cost
+nothing. The ctxInc is ``min(csbf(right) + csbf(below), 1)``, where right is
+CG (cx + 1, cy) and below is CG (cx, cy + 1), an inferred flag counts as 1
+and a CG outside the grid counts as 0 (Versatile Video Coding,
+clause 9.3.4.2, ctxInc of ``sb_coded_flag``). The flags of a strip are coded
+in descending CG order.
+
+2.6  Position bins
+~~~~~~~~~~~~~~~~~~
+
+The positions of a strip are walked in coding order. In the last CG the walk
+starts at ``lastScanPos``. Each other CG with a coded flag of 1, and CG 0,
+is walked from n = 15 down to 0. CGs with a coded flag of 0 take no
+positions. The rules follow the residual coding syntax (Versatile Video
+Coding, clause 7.3.11.11).
+
+Two variables are reset at the start of each strip::
+
+    RemCcbs = ((1 << (lw + lh)) * 7) >> 2       (context-coded bin budget)
+    QState  = 0
+
+For a level with magnitude a the pass-1 value and the remainder are::
+
+    pass1(a) = (a < 4) ? a : 4 + (a & 1)
+    rem(a)   = (a - pass1(a)) >> 1
+
+**Template.** The five neighbours (x + 1, y), (x + 2, y), (x, y + 1),
+(x, y + 2) and (x + 1, y + 1) that lie inside the strip are summed
+(Versatile Video Coding, clause 9.3.4.2.7). A neighbour outside the strip
+counts as zero. All neighbours have a higher scan index than the position,
+so their levels are final when it is coded::
+
+    sumP1  = sum of pass1(a) over the neighbours
+    numSig = number of neighbours with a > 0
+    sumAbs = sum of a over the neighbours
+    d      = x + y                               (strip coordinates)
+
+A neighbour magnitude may be stored as ``min(a, 48 + (a & 1))`` to narrow
+the sums. This keeps its parity and pass-1 value, and any sum that it
+changes is at least 48, where the Rice parameter is 3 either way. Clipping
+to 63 would change the parity of even magnitudes and is not allowed.
+
+**Context indices.** The ctxInc of ``sig_coeff_flag`` is (Versatile Video
+Coding, clause 9.3.4.2.8)::
+
+    inc = min((sumP1 + 1) >> 1, 3) + (d < 2 ? 8 : (d < 5 ? 4 : 0))
+    ctx = 12 * max(0, QState - 1) + inc
+
+The flags gt1, parity and gt3 share one ctxInc, each in its own array of 21
+(Versatile Video Coding, clause 9.3.4.2.9). It is 0 at the last significant
+position, and elsewhere::
+
+    min(sumP1 - numSig, 4) + 1 + (d == 0 ? 15 : (d < 3 ? 10 : (d < 10 ? 5 : 0)))
+
+**Rice parameter.** With base level bl (Versatile Video Coding,
+clause 9.3.3.2)::
+
+    s    = clip(0, 31, sumAbs - 5 * bl)
+    RICE = {0,0,0,0,0,0,0,1,1,1,1,1,1,1,2,2,2,2,2,2,2,2,2,2,2,2,2,2,3,3,3,3}
+    r    = RICE[s]
+
+**Bypass length.** The bins of ``abs_remainder`` and ``dec_abs_level`` for a
+value v and Rice parameter r are counted with a prefix cutoff of 5, a
+log2 transform range of 15 and a prefix of at most 17 bins (Versatile Video
+Coding, clause 9.3.3.11 and clause 9.3.3.12)::
+
+    riceBits(v, r) = (v >> r) + 1 + r                    if v < (5 << r)
+                   = 2p - 4 + r                          if ((1 << (p - 5)) + 4) << r <= v
+                                                            < ((1 << (p - 4)) + 4) << r,
+                                                            p = 5 to 16
+                   = 32                                  if v >= ((1 << 12) + 4) << r
+
+**Walk.** Each position runs in one of two modes. A position runs in mode 0
+when ``RemCcbs >= 4`` as it is reached, and in mode 1 otherwise. Because
+the budget only falls, all positions of the strip after the first mode-1
+position also run in mode 1.
+
+In mode 0:
+
+* ``sig_coeff_flag`` is coded, and ``RemCcbs`` falls by 1, unless the
+  position is the last significant position or its DC is inferred. The DC
+  (n = 0) of a CG with 0 < i < ``lastSubBlock`` is inferred to be
+  significant when no earlier position of that CG had ``sig = 1``.
+* When a > 0, gt1 is coded with bin (a > 1), and ``RemCcbs`` falls by 1.
+* When a > 1, parity is coded with bin ((a - 2) & 1) and gt3 with bin
+  (a > 3), and ``RemCcbs`` falls by 2.
+* When a > 3, the bypass bins ``riceBits(rem(a), r)`` are added, with r
+  from base level 4.
+* With dependent quantization, ``QState = QTRANS[QState][pass1(a) & 1]``.
+
+In mode 1 (``dec_abs_level``), r is taken from base level 0, and::
+
+    zeroPos = ((QState < 2) ? 1 : 2) << r
+    v       = (a == 0) ? zeroPos : ((a <= zeroPos) ? a - 1 : a)
+
+``riceBits(v, r)`` bypass bins are added, and with dependent quantization
+``QState = QTRANS[QState][a & 1]``. The transition table is
+``QTRANS = {{0,2},{2,0},{1,3},{3,1}}``. Without dependent quantization
+QState stays 0.
+
+**Signs.** Each non-zero level costs one bypass bin for its sign, except a
+hidden sign. Sign hiding applies only when ``sign_hiding = 1`` and
+``dep_quant = 0``. For each CG, let first and last be the lowest and highest
+n with a > 0 among its walked positions. When ``last - first > 3`` the sign
+of position first is hidden and costs nothing.
+
+2.7  Special candidates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate without a valid start set, a 4x4 descriptor, a packet cut short
+and an all-zero candidate are costed as the Blackcap-RE Interface
+Specification, section 5 states. A candidate without a valid start set, a
+4x4 candidate and an all-zero candidate update no context.
+
+----------------
+3  Architecture
+----------------
+
+3.1  Data flow
+~~~~~~~~~~~~~~
+
+A candidate passes through the block in five steps.
+
+1. ``cb_writer`` takes the descriptor into a four-entry queue and binds it
+   to its start set in the cycle of acceptance (section 3.2). It pairs the
+   oldest descriptor still without levels with the next level packet, whose
+   first beat must carry the same tag, and writes the levels into a free lane buffer at one 64-bit word per
+   cycle. A 128-bit beat therefore takes two cycles, and the level stream
+   runs at half rate. Word k of a buffer holds levels 4k to 4k + 3 of the CU
+   in raster order. While it writes, the writer records for each strip the
+   cbf, the last scan index, ``LastSignificantCoeffX`` and
+   ``LastSignificantCoeffY``, and a 16-bit map of the CGs that hold a
+   non-zero level. It then writes the candidate header and marks the buffer
+   complete.
+2. When the buffer is complete and the last update of the previous
+   candidate is in the register file, the lane runs a start-set job with
+   ``snap_mgr``. The job loads the new start set over the 256-bit load bus,
+   and stores the previous end set over the store bus when that candidate
+   asked for a slot.
+3. ``lane_seq`` walks the strips in order, and the CGs and positions of
+   each strip in reverse diagonal order (section 2.2). It reads the SRAM
+   word of each position in that position's cycle. CGs with a coded flag of
+   0 take no position cycles.
+4. ``lane_tpl`` derives the bins, context indices, Rice parameter,
+   quantizer state and remaining budget of each position from the levels
+   alone. ``lane_ctx`` updates the four position arrays, ``lane_cost``
+   looks up the fractional bits and adds the bypass bins, and
+   ``lane_comb`` costs the strip-level bins while the positions run.
+5. The result goes to ``res_arb``, which sends results in order of
+   completion.
+
+Each lane fills and processes its two buffers alternately. The writer uses
+one buffer while the sequencer reads the other, so the two do not meet on
+one SRAM.
+
+3.2  Start sets and end-set slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate starts from the init set, the committed set or the end set of
+an earlier candidate, as its descriptor names. The rules for choosing the
+start set, the slot allocation and the resulting flags are part of the
+interface and are given in the Blackcap-RE Interface Specification,
+section 6. They make the result of each candidate depend only on the order
+in which descriptors and snapshots are accepted, and never on the timing of
+the lanes. This section describes how the block keeps them.
+
+The init set is held in ``reg_bank`` as 145 values of 7 bits, and is
+expanded word by word as the load reads it.
+
+The committed SRAM holds three committed buffers at words 0, 16 and 32, each
+15 words long. ``snap_mgr`` keeps for each buffer a valid bit and a count of
+bound readers, and keeps the index of the current buffer and a 4-bit
+generation count. A snapshot is written into a buffer that is neither
+current nor bound. Three buffers allow one to be current, one to be
+written and one to drain its readers.
+
+The end-set SRAM holds four slots at words 16s to 16s + 14 (s = 0 to 3).
+Slots belong to no lane. Each slot has a tag, an allocated bit, a stored
+bit, an ok bit and a reader count, and slots are allocated round robin in
+order of acceptance to descriptors that set ``keep_end_set``.
+
+A lane stores its end set as soon as the last update of its candidate is in
+the register file, whether or not another candidate is waiting for the lane
+and whether or not the result has been taken. It starts no new walk until
+the store has read all 15 words, because a walk would change the states
+under the store. When the next candidate names the end set that the same
+lane stored last and the lane has loaded nothing since, the lane keeps its
+flops and loads nothing.
+
+One lane at a time owns the load and store buses for a job. Words 0 to 14
+go out on the load bus, one per cycle. In the cycle in which word w is
+loaded, the store takes the old value of word w from the same lane, so a
+load and a store on different SRAMs run together in 15 cycles. When both use
+the end-set SRAM, the store runs first and the load follows as a second job,
+30 cycles in all. A load from a slot waits until the slot is stored.
+
+3.3  Lane pipeline and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane is pipelined so that only the context update is a loop. The stages
+are given below, counted from the SRAM read of a position.
+
++------------+--------------------------------------------------------------------------------+
+| Cycle      | Work                                                                           |
++============+================================================================================+
+| 0          | SRAM address and enable for the position                                       |
++------------+--------------------------------------------------------------------------------+
+| 1          | SRAM data into the level register beside the macro                             |
++------------+--------------------------------------------------------------------------------+
+| 2 to 3     | template sums, bins, context indices, Rice parameter, bypass bin count, index  |
+|            | compares for the bypass of the update loop                                     |
++------------+--------------------------------------------------------------------------------+
+| 4          | context array read into a register, two positions ahead of the update          |
++------------+--------------------------------------------------------------------------------+
+| 5          | update loop (bypass select, shift and add) into the loop register, and the     |
+|            | state before the update into the lookup register                               |
++------------+--------------------------------------------------------------------------------+
+| 6          | fractional-bit lookup, bypass bins added                                       |
++------------+--------------------------------------------------------------------------------+
+| 7          | position sum into the candidate accumulator                                    |
++------------+--------------------------------------------------------------------------------+
+| 8          | candidate total, with the combiner's total, into the lane result register      |
++------------+--------------------------------------------------------------------------------+
+| 9          | ``res_arb`` output register, on ``res_data``                                   |
++------------+--------------------------------------------------------------------------------+
+
+The loop holds only the bypass multiplexer, the per-context shift and the
+14-bit add. The index compares that select the bypass are made in the
+template stage, because the indices are known in advance. The array is
+written from the loop register one cycle later, so the fanout of the array
+stays outside the loop. The read two positions ahead is corrected by bypass
+from the two updates still in flight.
+
+A result reaches ``res_data`` 9 cycles after the SRAM read of the last
+coefficient of its candidate. Lanes that finish in the same cycle take the
+result port in rotating order, so a result can wait ``LANES - 1`` more
+cycles. The latency is therefore at most 12 cycles with ``LANES = 4``, with
+``res_ready`` held high, which is the limit of the specification. An
+assertion in the RTL checks this bound. The only stalls of a lane are the
+start-set job and a full result register.
+
+3.4  Memories
+~~~~~~~~~~~~~
+
+The block has ten SRAMs, each behind a wrapper, as listed below.
+
++--------------------+---------------------+-------------+------------------------------------+
+| Instances          | Macro               | Words x     | Use                                |
+|                    |                     | bits        |                                    |
++====================+=====================+=============+====================================+
+| two per lane,      | ``fakeram_256x64``  | 256 x 64    | level buffers, each holding one CU |
+| eight in all       |                     |             | of up to 32x32 levels, four a word |
+| (``lvl_buf_ram``)  |                     |             |                                    |
++--------------------+---------------------+-------------+------------------------------------+
+| one (``snap_ram``) | ``fakeram7_64x256`` | 64 x 256    | committed SRAM, three buffers at   |
+|                    |                     |             | words 0, 16 and 32                 |
++--------------------+---------------------+-------------+------------------------------------+
+| one (``snap_ram``) | ``fakeram7_64x256`` | 64 x 256    | end-set SRAM, four slots at words  |
+|                    |                     |             | 0, 16, 32 and 48                   |
++--------------------+---------------------+-------------+------------------------------------+
+
+Each macro has one read-write port, and each wrapper serves one request a
+cycle. In the committed SRAM, snapshot beats and lane loads take turns cycle
+by cycle when both wait, so neither can starve the other. In the end-set
+SRAM the store of a lane goes before its load. The ASAP7 views of these
+macros are typical-only, so sign-off derates them by 10%, and timing figures
+that rest on them are estimates. The project provides behavioural models of
+both macros for simulation.
+
+3.5  Throughput
+~~~~~~~~~~~~~~~
+
+The figures of this section are computed from the pipeline, not measured.
+The testbench measures the first of them as ``FIGURE cycles_per_16x16``.
+
+A dense 16x16 candidate (all levels non-zero) has four strips of 64
+positions, all walked, so a lane spends 256 cycles reading positions.
+Between two candidates the lane spends 23 more cycles. Six of them pass
+before the last update is in the register file (section 3.3), one carries
+the job request, 15 carry the words of the job, and one carries the
+acknowledge. A lane therefore takes 256 + 23 = 279 cycles for each dense
+16x16 candidate with a 15-cycle job, and four lanes take
+279 / 4 = 69.75 cycles a candidate. The figures for each start source are
+listed below for four lanes.
+
+=============================================  ========  =========  =============
+Start source of each candidate                 Job       Per lane   Per candidate
+=============================================  ========  =========  =============
+committed set, no snapshot traffic             15        279        69.75
+init set                                       15        279        69.75
+end set kept in the flops of the lane          15        279        69.75
+end set of another lane, with a store pending  30        294        73.5
+committed set, with snapshot traffic           up to 30  up to 294  up to 73.5
+=============================================  ========  =========  =============
+
+The job of a kept set is the store of the previous end set alone. A chain in
+which each candidate asks for a slot and starts from the end set of another
+lane pays 15 cycles more a candidate, because its store and its load meet
+on the end-set SRAM. The goal of at most 72 cycles a candidate is therefore
+measured on committed starts without snapshot traffic.
+
+Two shared resources bound the block as a whole. The writer needs
+W x H / 4 cycles a candidate, 64 cycles for a 16x16, which stays below
+69.75. The load and store buses carry one job at a time, 17 cycles a
+candidate with its request and acknowledge, 68 cycles in each 279 with four
+lanes.
+
+3.6  Number of lanes
+~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` is a parameter of the RTL and is set to 4. The worst-case latency
+of section 3.3 is ``9 + (LANES - 1)`` cycles, which meets the 12-cycle limit
+only for ``LANES <= 4``. The throughput of section 3.5 is ``279 / LANES``
+cycles a candidate, which meets the goal of 72 only for ``LANES >= 4``
+(279 / 3 = 93). Four lanes is the only value that meets both. The cell count
+of the trial synthesis at ``LANES = 4`` is recorded and sizes the outline
+(section 5).
+
+----------------------------
+4  Clocks, resets and test
+----------------------------
+
+4.1  Clocks
+~~~~~~~~~~~
+
+``clk_core`` enters at the south-west corner, where the clock spine of the
+chip ends beside the transform block. A trunk on M6 and M7, at double width
+and double spacing, carries it to the middle of the lane bands. A balanced
+tree serves the registers and SRAMs from there. The insertion delay of
+``clk_core`` must stay within 380 ps and its skew within 60 ps at the slow
+corner, to balance with the neighbouring blocks.
+
+``clk_fab`` serves only the AHB slave and the fabric half of the bridge,
+about 200 flops near the south-west corner. It is asynchronous to
+``clk_core``. Signals cross between the two only through the bridge
+handshake and a two-flop synchronizer (``sync_2ff``) that carries the core
+reset state into the fabric domain.
+
+The bridge uses a four-phase request and acknowledge handshake through
+two-flop synchronizers. The fabric side holds the address, the write data
+and the direction stable while its request is high, and the core side holds
+the read data stable while its acknowledge is high. The fabric side raises
+a new request only after it has seen the acknowledge low. The core side acts
+on a request only after it has seen the request low once since its
+reset.
+
+4.2  Resets
+~~~~~~~~~~~
+
+``rst_core_n`` and ``rst_fab_n`` are active low and asserted
+asynchronously. Each is released through a two-flop synchronizer
+(``reset_sync``) in the domain that it resets. All flops other than the
+synchronizer flops have a synchronous reset or none, because the ASAP7 scan
+flops have no reset pin.
+
+A core reset alone clears the lanes, the descriptor queue, the writer, the
+validity of all committed buffers and slots, the slot table, the generation
+count and ``reg_bank``. The SRAM contents are kept but are no longer valid.
+The fabric domain keeps running and records the reset in a sticky bit.
+
+A fabric reset alone clears the AHB slave and the fabric half of the
+bridge. The core keeps running, and ``reg_bank``, the start sets and all
+candidates in flight are unaffected. The behaviour at the ports during and
+after each reset is given in the Blackcap-RE Interface Specification,
+section 8.
+
+4.3  Clock gating
+~~~~~~~~~~~~~~~~~
+
+Clock gates are ASAP7 ``ICGx1_ASAP7_75t_R`` cells behind the ``clk_gate``
+wrapper, with the test enable driven by ``scan_en``. Each context of each
+lane has a gate of its own, enabled when a load writes its word or a bin
+updates it, which gives 145 gates a lane. Each lane has a further gate that stops it
+while it is idle.
+
+4.4  Test
+~~~~~~~~~
+
+The design has full scan. There are 24 chains in ``clk_core`` of about
+1,000 flops each and one chain in ``clk_fab``, and no chain mixes clocks.
+Chains are inserted in layout, and the RTL ties ``scan_out`` to 0. In
+``test_mode`` the reset pins pass straight through the reset synchronizers.
+The modes are listed below.
+
+=====  ==========================  ===================  =====================================
+Mode   ``test_mode``, ``scan_en``  Clocks               Use
+=====  ==========================  ===================  =====================================
+func   0, 0                        709 ps and 2.5 ns    normal operation, and capture in test
+shift  1, 1                        both 5 ns (200 MHz)  scan shift
+=====  ==========================  ===================  =====================================
+
+Capture is timed by the func constraints.
+
+-------------
+5  Floorplan
+-------------
+
+The outline is a 2:1 rectangle, long east to west, sized for 63%
+utilization of cells, taps and macros over the core. With the areas of
+section 7 the core is about 265 um by 133 um. The outline is fixed at RTL
+freeze from the trial netlist. The regions follow the data flow, which runs
+from west to east in each lane, as sketched below (not to scale).
+
+::
+
+    north edge: snap_* pins over the middle
+    +--------------------------------------------------------------------------+
+    | level    |           |    [committed SRAM]  snap_mgr  [end-set SRAM]     |
+    | SRAMs    |           |                 reg_bank                          |
+    | (8, MY)  |           | lane 3  seq, tpl | ctx columns | cost, comb       |
+    |          | cb_writer | lane 2  seq, tpl | ctx columns | cost, comb       |
+    |          |           |                                        res_arb    |
+    |          |           | lane 1  seq, tpl | ctx columns | cost, comb       |
+    |          |           | lane 0  seq, tpl | ctx columns | cost, comb       |
+    | ahb_slave                                                                |
+    +--------------------------------------------------------------------------+
+    clk_core at the south-west corner
+    west edge: lvl_*, desc_*        east edge: res_*
+    south edge: ahb_*, clk_fab, resets, scan, test
+
+The regions are placed as follows.
+
+* The eight level SRAMs form a cluster on the west edge, in columns of at
+  most three (126 um tall), at MY so that their pin edges face east, with
+  routing channels between the columns. ``cb_writer`` lies east of the
+  cluster, next to the west pins.
+* The lanes are horizontal bands, lane 0 in the south. Each band holds its
+  sequencer and template unit in the west, its context columns in the middle
+  and its cost and combiner units in the east.
+* The two snapshot SRAMs sit on the north edge above the middle of the
+  bands. The west one is placed at MY and the east one at R0, so that their
+  pin edges face each other across a channel that holds ``snap_mgr``.
+  ``reg_bank`` lies beside them. The load and store buses run south across
+  the bands over the context columns.
+* ``res_arb`` lies at the middle of the east edge, and the AHB slave at the
+  south-west, near ``clk_fab``.
+
+All SRAMs are placed at R0 or MY and are never rotated. Their signal pins
+are on M4 along the 42 um or 46.8 um edge, and M4 runs horizontally, so a
+vertical pin edge can be entered along M4. A rotated
+``fakeram7_64x256`` would put its 0.048 um pin pitch on a horizontal edge,
+where vias on neighbouring pins stand closer than the cut spacing.
+
+The context states of each lane are placed by script in bit-sliced columns,
+one column per context with bit 0 at the bottom, in the bit order of the
+update adders. The cost accumulators are placed in the same way. The placer
+puts the logic around them. A report from the routed database must show
+that no scripted flop sits more than 1 um from its scripted site.
+
+The pins are placed by edge as the table below shows.
+
++-------------+--------------------------------------------------+-------------+-------------+
+| Edge        | Ports                                            | Pins        | Pitch       |
++=============+==================================================+=============+=============+
+| west        | ``lvl_*`` (with ``lvl_tag``), ``desc_*``         | 213         | 0.62 um     |
++-------------+--------------------------------------------------+-------------+-------------+
+| east        | ``res_*``                                        | 66          | 2.0 um      |
++-------------+--------------------------------------------------+-------------+-------------+
+| north       | ``snap_*``                                       | 259         | 1.02 um     |
++-------------+--------------------------------------------------+-------------+-------------+
+| south       | ``ahb_*``, ``clk_fab``, ``rst_core_n``,          | 150         | 1.77 um     |
+|             | ``rst_fab_n``, ``test_mode``, ``scan_*``, and    |             |             |
+|             | ``clk_core`` at the south-west corner            |             |             |
++-------------+--------------------------------------------------+-------------+-------------+
+
+The pitch is the edge length divided by the pin count. Signals route on M1
+to M7, and M8 and M9 carry power.
+
+---------------
+6  Power grid
+---------------
+
+The grid has M1 rails along the rows, straps on M5 and M6 that also reach
+the M4 supply pins of the SRAMs, and a mesh on M8 and M9. The M9 straps are
+the supply pins of the block. The static IR drop must stay within 2% of the
+supply on each rail, measured from those pins, with 1.5 mW counted for each
+SRAM (15 mW for the ten). In the chip the drops of the levels add, so this
+2% is the share of the block. The grid of the chip above the M9 pins must
+keep to a separate share.
+
+------------------------------
+7  Derived sizes and margins
+------------------------------
+
+**Area and outline.** The trial estimate is 24,000 flops at 0.36 um² and
+60,000 other cells at 0.08 um², which gives 8,640 + 4,800 = 13,440 um² of
+cells. The eight ``fakeram_256x64`` (16.72 um x 42.0 um) add 5,618 um² and
+the two ``fakeram7_64x256`` (33.25 um x 46.8 um) add 3,112 um², 8,730 um²
+in all. At 63% utilization the core needs (13,440 + 8,730) / 0.63 =
+35,190 um². A 2:1 rectangle of that area is 265.3 um by 132.6 um. A column
+of three level SRAMs is 126 um tall, which leaves about 7 um of the core
+height.
+
+**Cell count.** The estimate is made up as the table below shows. The cell
+ceiling of the sign-off configuration is 112,000 synthesized cells, which
+with the sign-off factor of 1.5 is twice the planned count.
+
++---------------------------------------------+---------------+-----------+------------------+
+| Part                                        | Cells each    | Copies    | Cells            |
++=============================================+===============+===========+==================+
+| context register file (3,480 state flops,   | 9,500         | 4         | 38,000           |
+| load and read multiplexers, 145 clock       |               |           |                  |
+| gates)                                      |               |           |                  |
++---------------------------------------------+---------------+-----------+------------------+
+| template unit                               | 3,000         | 4         | 12,000           |
++---------------------------------------------+---------------+-----------+------------------+
+| fractional-bit tables, bit counts,          | 3,500         | 4         | 14,000           |
+| accumulators                                |               |           |                  |
++---------------------------------------------+---------------+-----------+------------------+
+| sequencer, buffer interface, combiner       | 2,000         | 4         | 8,000            |
++---------------------------------------------+---------------+-----------+------------------+
+| writer and descriptor queue                 | 3,000         | 1         | 3,000            |
++---------------------------------------------+---------------+-----------+------------------+
+| snapshot manager and buses                  | 3,500         | 1         | 3,500            |
++---------------------------------------------+---------------+-----------+------------------+
+| AHB slave, bridge and ``reg_bank`` (1,015   | 3,000         | 1         | 3,000            |
+| bits of init values)                        |               |           |                  |
++---------------------------------------------+---------------+-----------+------------------+
+| result arbiter, reset and clock wrappers    | 2,500         | 1         | 2,500            |
++---------------------------------------------+---------------+-----------+------------------+
+| total                                       |               |           | 84,000           |
++---------------------------------------------+---------------+-----------+------------------+
+
+**Port budgets.** The margin inside the block is the period less the
+external delay and the setup uncertainty. It is listed below for each
+interface.
+
+===============================================================  ========  ========  ========
+Interface                                                        Period    External  Inside
+===============================================================  ========  ========  ========
+level and descriptor streams                                     709 ps    320 ps    368 ps
+snapshot port                                                    709 ps    355 ps    333 ps
+result stream, and ``res_ready`` as load enable                  709 ps    285 ps    403 ps
+AHB-Lite, with the address phase decoded into ``ahb_hreadyout``  2,500 ps  1,100 ps  1,325 ps
+===============================================================  ========  ========  ========
+
+**SRAM read.** The typical-only view of ``fakeram_256x64`` gives 218 ps from
+clock to output, and 240 ps with the 10% derate. The level register beside
+the macro then has about 709 - 240 - 21 = 448 ps for wire and setup. This
+figure is an estimate.
+
+**Load bus fanout.** Each bit of the 256-bit load bus reaches one state bit
+of each word in each lane, 145 x 24 x 4 / 256 = 54 flops a bit on average.
+
+**Clock reach.** The farthest registers sit at the north-east of the lanes,
+about 265 + 133 = 398 um from the clock pin along the routing directions.
+The trunk and tree must cover that distance within 380 ps.
+
+**Latency and throughput.** The latency is 9 cycles nominal and
+9 + 3 = 12 at most (section 3.3). The throughput is 69.75 cycles for each
+dense 16x16 candidate with committed starts (section 3.5).
+
+-----------
+8  Targets
+-----------
+
+The targets below are the limits of the specification, at the SS corner,
+0.63 V and 100 C with OCV, and hold at the FF corner. Measured results are
+recorded with the runs, not in this document.
+
++--------------------------------+-------------------------------+---------------------------+
+| Target                         | Value                         | Checked by                |
++================================+===============================+===========================+
+| core clock period              | 709 ps (1.41 GHz)             | sign-off timing           |
++--------------------------------+-------------------------------+---------------------------+
+| fabric clock period            | 2.5 ns (400 MHz),             | sign-off timing           |
+|                                | asynchronous                  |                           |
++--------------------------------+-------------------------------+---------------------------+
+| setup uncertainty              | 21 ps core, 75 ps fabric      | sign-off timing           |
++--------------------------------+-------------------------------+---------------------------+
+| hold uncertainty               | 10 ps                         | sign-off timing           |
++--------------------------------+-------------------------------+---------------------------+
+| input delay, level and         | 320 ps                        | sign-off timing           |
+| descriptor streams             |                               |                           |
++--------------------------------+-------------------------------+---------------------------+
+| input delay, snapshot port     | 355 ps                        | sign-off timing           |
++--------------------------------+-------------------------------+---------------------------+
+| output delay, results          | 285 ps                        | sign-off timing           |
++--------------------------------+-------------------------------+---------------------------+
+| AHB-Lite delay, in and out     | 1.1 ns                        | sign-off timing           |
++--------------------------------+-------------------------------+---------------------------+
+| port drive and load            | ``BUFx4_ASAP7_75t_R``, 4 fF   | sign-off timing           |
++--------------------------------+-------------------------------+---------------------------+
+| scan shift                     | 200 MHz, 1.0 ns at the ports  | sign-off timing, scan     |
+|                                |                               | shift simulation          |
++--------------------------------+-------------------------------+---------------------------+
+| ``clk_core`` insertion delay   | at most 380 ps                | project script on the     |
+|                                |                               | routed database           |
++--------------------------------+-------------------------------+---------------------------+
+| ``clk_core`` skew              | at most 60 ps                 | project script on the     |
+|                                |                               | routed database           |
++--------------------------------+-------------------------------+---------------------------+
+| SLVT cells                     | at most 28% of cells          | project script            |
++--------------------------------+-------------------------------+---------------------------+
+| latency, last coefficient read | at most 12 cycles, 9 with no  | RTL assertion, testbench  |
+| to result                      | other result waiting          | run "latency"             |
++--------------------------------+-------------------------------+---------------------------+
+| throughput, dense 16x16 with   | at most 72 cycles a candidate | testbench FIGURE          |
+| committed starts               |                               |                           |
++--------------------------------+-------------------------------+---------------------------+
+| routing layers                 | M1 to M7, M8 and M9 for power | sign-off layout,          |
+|                                |                               | floorplan check           |
++--------------------------------+-------------------------------+---------------------------+
+| static IR drop                 | 2% per rail, 1.5 mW per SRAM  | sign-off layout           |
++--------------------------------+-------------------------------+---------------------------+
+| outline                        | 2:1, long east-west, 63%      | floorplan check in CI     |
+|                                | starting utilization          |                           |
++--------------------------------+-------------------------------+---------------------------+
+| pin sides, macro orientation,  | section 5, section 4.4        | floorplan check in CI     |
+| scan chains                    |                               |                           |
++--------------------------------+-------------------------------+---------------------------+
+| context and accumulator        | within 1 um of their sites    | displacement report       |
+| columns                        |                               |                           |
++--------------------------------+-------------------------------+---------------------------+
+| cell count                     | about 84,000 placed, at most  | synthesis and placement   |
+|                                | 112,000 synthesized           | reports                   |
++--------------------------------+-------------------------------+---------------------------+
+
+---------------
+9  References
+---------------
+
+* ITU-T H.266 | ISO/IEC 23090-3, Versatile Video Coding.
+* AMBA 3 AHB-Lite Protocol Specification.
+* Blackcap-RE Interface Specification.
+* Blackcap-RE Design Review.
