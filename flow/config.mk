@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------
+# config.mk   Layout settings of blackcap_re, by stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME      = blackcap_re
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export PLACE_SITE       = asap7sc7p5t
+export CORNER           = SS
+export VT_FLAVOURS      = R L SL
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Weak and half-drive cells, and ICGs and DFFHQx4, which repair must not add.
+# SDFH stays usable so that repair can size the scan flops.
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+export CORE_UTILIZATION = 63
+export CORE_ASPECT      = 2
+export CORE_MARGIN      = 2.16
+export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE     = 25
+
+# Level SRAM columns on the west edge
+export LEVEL_RAM_MASTER     = fakeram_256x64
+export LEVEL_RAM_PER_COLUMN = 3
+export LEVEL_RAM_CHANNEL    = 20
+
+# Snapshot SRAM pair on the north edge, snap_mgr in the channel between
+export SNAP_RAM_MASTER      = fakeram7_64x256
+export SNAP_RAM_CHANNEL     = 20
+
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export CHANNEL_MOUTH_DEPTH  = 8
+
+# Lane index in an instance name
+export LANES                = 4
+export LANE_REGEX           = lane[^0-9]{0,4}([0-9]+)
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+export IO_PLACER_H      = M4
+export IO_PLACER_V      = M5
+export CLOCK_PIN        = clk_core
+export SNAP_PIN_SPAN    = 90
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_CHAINS      = clk_core:24 clk_fab:1
+
+# Set once the chains are stitched by location after global placement
+export SCAN_STITCHED    = 0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+export PDN_M5_PITCH     = 5.4
+export PDN_M6_PITCH     = 5.4
+export PDN_M7_PITCH     = 10.8
+export PDN_M8_PITCH     = 21.6
+export PDN_M9_PITCH     = 21.6
+
+# ----------------------------------------------------------------------
+# Context and accumulator columns
+# ----------------------------------------------------------------------
+
+# Each group has a name, an instance pattern and the bits per column.
+# The pattern captures lane, column and bit, or lane and a flat bit index
+# that the bits per column divide. The first group is tiled; columns of
+# the others stand east of it, as tall as their highest bit.
+export COLUMN_GROUPS    = {context {lane[^0-9]{0,4}([0-9]+).*\.g_ctx\[([0-9]+)\]\.state_q\[([0-9]+)\]} 24} \
+                          {accumulator {lane[^0-9]{0,4}([0-9]+).*\.([A-Za-z0-9_]+)\.acc_q\[([0-9]+)\]} 40}
+export COLUMN_TIERS     = 2
+export COLUMN_PITCH     = 1.62
+export COLUMN_REPORT    = columns.sites
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.66
+export CELL_PAD_IN_SITES     = 1
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export ROUTING_ADJUSTMENT    = 0.25
+export SETUP_SLACK_MARGIN    = 0
+export PLACE_SEED            = 42

@@ -1,0 +1,300 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl   Placed layout against the floorplan targets
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/../flow/setup.tcl
+read_lefs
+read_def $::env(LAYOUT_DEF)
+
+set failures 0
+proc check {name ok detail} {
+    global failures
+    puts [format "%-4s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+set die   [[block] getDieArea]
+set die_w [microns [$die dx]]
+set die_h [microns [$die dy]]
+
+# ----------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------
+
+# The die is 2:1, long east-west, within 0.5% of the ratio.
+set ratio [expr {$die_w / $die_h}]
+check outline [expr {abs($ratio - 2.0) <= 0.01}] \
+    [format "%.3f x %.3f um, ratio %.4f (2 +- 0.01)" $die_w $die_h $ratio]
+
+# Utilization at the floorplan, from the flow's report, within 0.5 points of 63%
+set utilization ""
+set report $::env(REPORT_DIR)/floorplan.rpt
+if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[lindex $line 0] eq "utilization_pct"} {
+            set utilization [lindex $line 1]
+        }
+    }
+    close $file
+}
+if {$utilization eq ""} {
+    check utilization 0 "no utilization_pct in $report"
+} else {
+    check utilization [expr {abs($utilization - 63.0) <= 0.5}] \
+        [format "%.2f%% at floorplan (63 +- 0.5)" $utilization]
+}
+
+# ----------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------
+
+set sides {
+    west  {lvl_* desc_*}
+    east  {res_*}
+    north {snap_*}
+    south {ahb_* clk_fab clk_core rst_core_n rst_fab_n scan_* test_mode}
+}
+
+# Edge that a pin box touches
+proc pin_side {bterm} {
+    global die_w die_h
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set lx [microns [$box xMin]]
+    set ly [microns [$box yMin]]
+    set ux [microns [$box xMax]]
+    set uy [microns [$box yMax]]
+    if {$lx <= 0.001} { return west }
+    if {$ux >= $die_w - 0.001} { return east }
+    if {$ly <= 0.001} { return south }
+    if {$uy >= $die_h - 0.001} { return north }
+    return inside
+}
+
+set wrong {}
+set counts [dict create west 0 east 0 north 0 south 0]
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set expected ""
+    foreach {side patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set expected $side
+            }
+        }
+    }
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend wrong "$name unplaced"
+        continue
+    }
+    set side [pin_side $bterm]
+    if {$side ne $expected} {
+        lappend wrong "$name on $side, not [expr {$expected eq "" ? "in the table" : $expected}]"
+        continue
+    }
+    dict incr counts $side
+}
+check pins [expr {[llength $wrong] == 0}] \
+    "west [dict get $counts west], east [dict get $counts east], north [dict get $counts north], south [dict get $counts south]"
+foreach line [lrange $wrong 0 19] {
+    puts "     $line"
+}
+
+# The core clock enters within 10 um of the south-west corner.
+set clock [[block] findBTerm clk_core]
+set clock_box [[lindex [$clock getBPins] 0] getBBox]
+set clock_x [microns [$clock_box xMin]]
+check clock_pin [expr {[pin_side $clock] eq "south" && $clock_x <= 10.0}] \
+    [format "clk_core at x = %.3f um on the south edge (10 um or less)" $clock_x]
+
+# ----------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------
+
+set macros {}
+set bad {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend macros $inst
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY} || ![$inst isFixed]} {
+        lappend bad "[$inst getName] $orient [$inst getPlacementStatus]"
+    }
+}
+check macros [expr {[llength $macros] == 10 && [llength $bad] == 0}] \
+    "[llength $macros] SRAMs, all fixed at R0 or MY"
+foreach line $bad {
+    puts "     $line"
+}
+
+# No standard cell within the rows' halo around a macro
+set halo_x [dbu $::env(MACRO_ROWS_HALO_X)]
+set halo_y [dbu $::env(MACRO_ROWS_HALO_Y)]
+set intruders {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+            [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+            lappend intruders "[$inst getName] near [$macro getName]"
+        }
+    }
+}
+set soft 0
+foreach blockage [[block] getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+check keep_outs [expr {[llength $intruders] == 0 && $soft > 0}] \
+    "[llength $intruders] cells inside the macro halos, $soft soft blockages at channel mouths"
+foreach line [lrange $intruders 0 9] {
+    puts "     $line"
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+# Signals stay on M1 to M7; M8 and M9 carry the supply alone.
+set tech [[[block] getDataBase] getTech]
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set settings_ok [expr {[[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel] <= $top_level}]
+set high {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high [$net getName]
+                break
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                    lappend high [$bterm getName]
+                }
+            }
+        }
+    }
+}
+check layers [expr {$settings_ok && [llength $high] == 0}] \
+    "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), [llength $high] signal nets or pins above M7"
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# A net reaches a port directly or through the port's buffer
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Each chain runs from scan_in[k] to scan_out[k] in one clock domain and
+# ends on no first synchronizer stage; together they hold every scan flop.
+proc chain_report {} {
+    set flops 0
+    foreach inst [[block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            incr flops
+        }
+    }
+
+    set expected 0
+    foreach spec $::env(SCAN_CHAINS) {
+        lassign [split $spec :] domain count
+        for {set k 0} {$k < $count} {incr k} {
+            lappend expected $domain
+        }
+    }
+    set expected [lrange $expected 1 end]
+
+    set problems {}
+    set seen 0
+    for {set chain 0} {$chain < [llength $expected]} {incr chain} {
+        set net [[[block] findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] getNet]
+        set out "$::env(SCAN_OUT_PORT)\[$chain\]"
+        set domains {}
+        set last ""
+        set length 0
+        while {$net ne "NULL" && $length <= $flops} {
+            if {[reaches_port $net $out]} {
+                break
+            }
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} {
+                lappend problems "chain $chain breaks after [expr {$last eq "" ? "its port" : [$last getName]}]"
+                break
+            }
+            lappend domains [domain_of $next]
+            set last $next
+            set net [pin_net $next QN]
+            incr length
+        }
+        incr seen $length
+        set domains [lsort -unique $domains]
+        if {$length > 0 && $domains ne [list [lindex $expected $chain]]} {
+            lappend problems "chain $chain in [join $domains {, }], not [lindex $expected $chain]"
+        }
+        if {$last ne "" && [first_stage $last]} {
+            lappend problems "chain $chain ends on the first synchronizer stage [$last getName]"
+        }
+    }
+    if {$seen != $flops} {
+        lappend problems "chains hold $seen of $flops scan flops"
+    }
+    return [list [llength $expected] $seen $problems]
+}
+
+if {$::env(SCAN_STITCHED)} {
+    lassign [chain_report] chains seen problems
+    check chains [expr {[llength $problems] == 0}] "$chains chains, $seen flops"
+    foreach line [lrange $problems 0 19] {
+        puts "     $line"
+    }
+} else {
+    puts [format "%-4s %-12s %s" NOTE chains "not stitched yet (SCAN_STITCHED = 0), not checked"]
+}
+
+if {$failures > 0} {
+    puts "FAIL check_floorplan: $failures checks"
+    exit 1
+}
+puts "PASS check_floorplan"
