@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------
+// sync_2ff.sv   Two-flop synchronizer for a level signal
+// ----------------------------------------------------------------------
+
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
