@@ -1,0 +1,31 @@
+// ----------------------------------------------------------------------
+// snap_ram.sv   Context set store, one 64x256 SRAM macro
+// ----------------------------------------------------------------------
+
+module snap_ram (
+  input  logic         clk,
+  input  logic         w_en,
+  input  logic [5:0]   w_addr,
+  input  logic [255:0] w_data,
+  input  logic         r_en,
+  input  logic [5:0]   r_addr,
+  output logic [255:0] r_data
+);
+
+  logic [5:0] addr;
+
+  assign addr = w_en ? w_addr : r_addr;
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (w_en | r_en),
+    .we_in   (w_en),
+    .addr_in (addr),
+    .wd_in   (w_data),
+    .rd_out  (r_data)
+  );
+
+  // One port only
+  write_read_clash : assert property (@(posedge clk) !(w_en === 1'b1 && r_en === 1'b1));
+
+endmodule
