@@ -32,22 +32,27 @@ module lane_tpl
     pass1 = (value < 6'd4) ? value[2:0] : {2'b10, value[0]};
   endfunction
 
-  // bypass bins of abs_remainder and dec_abs_level for value and Rice parameter
-  function automatic logic [5:0] rice_bits(input logic [15:0] value,
-                                           input logic [1:0]  rice);
+  // Bypass bins of abs_remainder and dec_abs_level for value and Rice
+  // parameter, plus signs. The signs go into the early operand so that
+  // only one adder follows the prefix compare.
+  function automatic logic [6:0] rice_bits(input logic [15:0] value,
+                                           input logic [1:0]  rice,
+                                           input logic [4:0]  signs);
     logic [15:0] prefix;
     logic [3:0]  order;
+    logic [6:0]  rice_signs;
     prefix = value >> rice;
+    rice_signs = 7'(rice) + 7'(signs);
     order = 4'd0;
     for (int k = 1; k <= 12; k++)
       if (prefix >= 16'((1 << k) + 4))
         order = 4'(k);
     if (prefix < 16'd5)
-      rice_bits = 6'(prefix[2:0]) + 6'd1 + 6'(rice);
+      rice_bits = 7'(prefix[2:0]) + (7'd1 + rice_signs);
     else if (order == 4'd12)
-      rice_bits = 6'd32;
+      rice_bits = 7'd32 + 7'(signs);
     else
-      rice_bits = {1'b0, order, 1'b0} + 6'd6 + 6'(rice);
+      rice_bits = 7'({order, 1'b0}) + (7'd6 + rice_signs);
   endfunction
 
   // ====================================================================
@@ -89,7 +94,7 @@ module lane_tpl
   end
 
   // ====================================================================
-  // Cycle 2: neighbour history
+  // Neighbour history, written in cycle 2
   // ====================================================================
   // Each strip row keeps its last two walked values and each strip column
   // its last three, newest first. Rows and columns 16 apart share an entry,
@@ -107,16 +112,10 @@ module lane_tpl
   logic [5:0]  group_dc [16];
 
   logic [3:0]  row;
-  logic [3:0]  row_below;
   logic [3:0]  column;
-  logic [3:0]  column_right;
-  logic [4:0]  coded;
 
   assign row = a_rec.y[3:0];
-  assign row_below = a_rec.y[3:0] + 4'd1;
   assign column = a_rec.x[3:0];
-  assign column_right = a_rec.x[3:0] + 4'd1;
-  assign coded = a_rec.neighbour_coded;
 
   always_ff @(posedge clk) begin
     if (rst || (rec.valid && rec.last_sig)) begin
@@ -146,32 +145,105 @@ module lane_tpl
       group_dc[a_rec.group] <= saturated;
   end
 
-  // The diagonal neighbour (x+1, y+1) comes from row y+1 inside the group.
-  // In the group's bottom row the whole group below was coded earlier, so
-  // it is the third entry of column x+1, behind (x+1, y) and (x+1, y-1).
-  // At the bottom-right corner it is the DC level of the diagonal group.
+  // entry under a one-hot select, zero when not yet written
+  function automatic logic [5:0] pick(input logic [15:0] select,
+                                      input logic [15:0] written,
+                                      input logic [5:0]  values [16]);
+    pick = 6'd0;
+    for (int k = 0; k < 16; k++)
+      if (select[k] && written[k])
+        pick = pick | values[k];
+  endfunction
+
+  // ====================================================================
+  // Cycle 1: template neighbours
+  // ====================================================================
+  // The neighbours are read one cycle ahead, while the previous position
+  // is still in cycle 2. Its write is not yet in the history, so it is
+  // taken over here from the entries that it shifts.
+  logic [15:0] next_row;
+  logic [15:0] next_row_below;
+  logic [15:0] next_column;
+  logic [15:0] next_column_right;
+  logic        same_row;
+  logic        same_row_below;
+  logic        same_column;
+  logic        same_column_right;
+  logic        same_dc;
+
+  logic [5:0]  row_near_value;
+  logic [5:0]  row_far_value;
+  logic [5:0]  below_near_value;
+  logic [5:0]  below_far_value;
+  logic [5:0]  column_near_value;
+  logic [5:0]  column_far_value;
+  logic [5:0]  right_far_value;
+  logic [5:0]  right_third_value;
+
+  logic [5:0]  right_1_next;
+  logic [5:0]  right_2_next;
+  logic [5:0]  below_1_next;
+  logic [5:0]  below_2_next;
+  logic [5:0]  diagonal_next;
+  logic [4:0]  coded;
+
+  always_comb begin
+    next_row = rec.row_hot;
+    next_row_below = {rec.row_hot[14:0], rec.row_hot[15]};
+    next_column = rec.column_hot;
+    next_column_right = {rec.column_hot[14:0], rec.column_hot[15]};
+    same_row = a_rec.valid && row == rec.y[3:0];
+    same_row_below = a_rec.valid && row == rec.y[3:0] + 4'd1;
+    same_column = a_rec.valid && column == rec.x[3:0];
+    same_column_right = a_rec.valid && column == rec.x[3:0] + 4'd1;
+    same_dc = a_rec.valid && a_rec.group_last && a_rec.group == rec.corner_group;
+
+    row_near_value = pick(next_row, row_near_ok, row_near);
+    row_far_value = pick(next_row, row_far_ok, row_far);
+    below_near_value = pick(next_row_below, row_near_ok, row_near);
+    below_far_value = pick(next_row_below, row_far_ok, row_far);
+    column_near_value = pick(next_column, column_near_ok, column_near);
+    column_far_value = pick(next_column, column_far_ok, column_far);
+    right_far_value = pick(next_column_right, column_far_ok, column_far);
+    right_third_value = pick(next_column_right, column_third_ok, column_third);
+
+    right_1_next = same_row ? saturated : row_near_value;
+    right_2_next = same_row ? row_near_value : row_far_value;
+    below_1_next = same_column ? saturated : column_near_value;
+    below_2_next = same_column ? column_near_value : column_far_value;
+
+    // The diagonal neighbour (x+1, y+1) comes from row y+1 inside the group.
+    // In the group's bottom row the whole group below was coded earlier, so
+    // it is the third entry of column x+1, behind (x+1, y) and (x+1, y-1).
+    // At the bottom-right corner it is the DC level of the diagonal group.
+    if (rec.bottom_edge && rec.right_edge)
+      diagonal_next = same_dc ? saturated : group_dc[rec.corner_group];
+    else if (rec.bottom_edge)
+      diagonal_next = same_column_right ? right_far_value : right_third_value;
+    else
+      diagonal_next = same_row_below ? below_near_value : below_far_value;
+
+    // the last position of a strip clears the history and has no neighbours
+    coded = rec.last_sig ? 5'd0 : rec.neighbour_coded;
+  end
+
   logic [5:0] right_1;
   logic [5:0] right_2;
   logic [5:0] below_1;
   logic [5:0] below_2;
   logic [5:0] diagonal;
 
-  always_comb begin
-    right_1 = (coded[0] && row_near_ok[row]) ? row_near[row] : 6'd0;
-    right_2 = (coded[1] && row_far_ok[row]) ? row_far[row] : 6'd0;
-    below_1 = (coded[2] && column_near_ok[column]) ? column_near[column] : 6'd0;
-    below_2 = (coded[3] && column_far_ok[column]) ? column_far[column] : 6'd0;
-    if (!coded[4])
-      diagonal = 6'd0;
-    else if (a_rec.bottom_edge && a_rec.right_edge)
-      diagonal = group_dc[a_rec.corner_group];
-    else if (a_rec.bottom_edge)
-      diagonal = column_third_ok[column_right] ? column_third[column_right] : 6'd0;
-    else
-      diagonal = row_far_ok[row_below] ? row_far[row_below] : 6'd0;
+  always_ff @(posedge clk) begin
+    right_1 <= coded[0] ? right_1_next : 6'd0;
+    right_2 <= coded[1] ? right_2_next : 6'd0;
+    below_1 <= coded[2] ? below_1_next : 6'd0;
+    below_2 <= coded[3] ? below_2_next : 6'd0;
+    diagonal <= coded[4] ? diagonal_next : 6'd0;
   end
 
-  // template sums
+  // ====================================================================
+  // Cycle 2: template sums and Rice parameter
+  // ====================================================================
   logic [4:0] sum_pass1;
   logic [2:0] num_sig;
   logic [7:0] sum_abs;
@@ -215,7 +287,13 @@ module lane_tpl
   logic [4:0] signs;
 
   always_comb begin
-    bins_start = 9'd7 << ({1'b0, a_rec.log2_sw} + {1'b0, a_rec.log2_sh} - 4'd2);
+    case (a_rec.log2_area)
+      4'd4:    bins_start = 9'd28;
+      4'd5:    bins_start = 9'd56;
+      4'd6:    bins_start = 9'd112;
+      4'd7:    bins_start = 9'd224;
+      default: bins_start = 9'd448;
+    endcase
     bins_before = a_rec.last_sig ? bins_start : bins_left;
     mode0 = bins_before >= 9'd4;
     qstate_before = a_rec.last_sig ? 2'd0 : qstate;
@@ -248,8 +326,37 @@ module lane_tpl
     count_after = count_before + 5'(nonzero);
     lowest_after = nonzero ? a_rec.position : lowest_before;
     highest_after = (nonzero && !sig_before) ? a_rec.position : highest_before;
-    hidden = a_rec.sign_hiding && count_after != 5'd0 && highest_after - lowest_after > 4'd3;
+    // Signs are counted at n = 0 only, where the lowest nonzero position is
+    // 0 or the earlier one, so both distances are formed before the level.
+    if (nonzero)
+      hidden = a_rec.sign_hiding && sig_before && highest_before > 4'd3;
+    else
+      hidden = a_rec.sign_hiding && sig_before && highest_before - lowest_before > 4'd3;
     signs = count_after - 5'(hidden);
+  end
+
+  logic [1:0] rice;
+
+  always_comb begin
+    if (mode0) begin
+      if (sum_abs < 8'd27)
+        rice = 2'd0;
+      else if (sum_abs < 8'd34)
+        rice = 2'd1;
+      else if (sum_abs < 8'd48)
+        rice = 2'd2;
+      else
+        rice = 2'd3;
+    end else begin
+      if (sum_abs < 8'd7)
+        rice = 2'd0;
+      else if (sum_abs < 8'd14)
+        rice = 2'd1;
+      else if (sum_abs < 8'd28)
+        rice = 2'd2;
+      else
+        rice = 2'd3;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -286,11 +393,10 @@ module lane_tpl
   logic [15:0] b_rice_value;
   logic [4:0]  b_sum_pass1;
   logic [2:0]  b_num_sig;
-  logic [7:0]  b_sum_abs;
+  logic [1:0]  b_rice;
   logic [5:0]  b_diagonal;
   logic [1:0]  b_qstate;
   logic        b_last_sig;
-  logic        b_group_last;
   logic [4:0]  b_signs;
   logic        b_cand_last;
   logic [1:0]  b_strip;
@@ -312,12 +418,11 @@ module lane_tpl
     b_rice_value <= mode0 ? remainder : magnitude;
     b_sum_pass1 <= sum_pass1;
     b_num_sig <= num_sig;
-    b_sum_abs <= sum_abs;
+    b_rice <= rice;
     b_diagonal <= 6'(a_rec.x) + 6'(a_rec.y);
     b_qstate <= qstate_before;
     b_last_sig <= a_rec.last_sig;
-    b_group_last <= a_rec.group_last;
-    b_signs <= signs;
+    b_signs <= a_rec.group_last ? signs : 5'd0;
     b_cand_last <= a_rec.cand_last;
     b_strip <= a_rec.strip;
     b_strip_last <= a_rec.strip_last;
@@ -365,55 +470,33 @@ module lane_tpl
   end
 
   // ====================================================================
-  // Cycle 3: Rice parameter and bypass bins
+  // Cycle 3: bypass bins
   // ====================================================================
-  logic [1:0]  rice;
-  logic [4:0]  zero_pos;
-  logic [5:0]  rice_full;
-  logic [5:0]  rice_short;
-  logic [5:0]  level_bins;
-  logic [6:0]  byp_next;
+  logic [4:0] zero_pos;
+  logic [6:0] rice_signs;
+  logic [6:0] full_bits;
+  logic [6:0] short_bits;
+  logic [6:0] byp_next;
 
   always_comb begin
-    if (b_mode0) begin
-      if (b_sum_abs < 8'd27)
-        rice = 2'd0;
-      else if (b_sum_abs < 8'd34)
-        rice = 2'd1;
-      else if (b_sum_abs < 8'd48)
-        rice = 2'd2;
-      else
-        rice = 2'd3;
-    end else begin
-      if (b_sum_abs < 8'd7)
-        rice = 2'd0;
-      else if (b_sum_abs < 8'd14)
-        rice = 2'd1;
-      else if (b_sum_abs < 8'd28)
-        rice = 2'd2;
-      else
-        rice = 2'd3;
-    end
-
-    zero_pos = ((b_qstate < 2'd2) ? 5'd1 : 5'd2) << rice;
-    rice_full = rice_bits(b_rice_value, rice);
+    zero_pos = ((b_qstate < 2'd2) ? 5'd1 : 5'd2) << b_rice;
+    rice_signs = 7'(b_rice) + 7'(b_signs);
+    full_bits = rice_bits(b_rice_value, b_rice, b_signs);
 
     // dec_abs_level at or below ZeroPos maps to a value under 2 << rice
     if (!b_nonzero)
-      rice_short = ((b_qstate < 2'd2) ? 6'd2 : 6'd3) + 6'(rice);
-    else if (b_rice_value > 16'(5'd1 << rice))
-      rice_short = 6'd2 + 6'(rice);
+      short_bits = ((b_qstate < 2'd2) ? 7'd2 : 7'd3) + rice_signs;
+    else if (b_rice_value > 16'(5'd1 << b_rice))
+      short_bits = 7'd2 + rice_signs;
     else
-      rice_short = 6'd1 + 6'(rice);
+      short_bits = 7'd1 + rice_signs;
 
     if (b_mode0)
-      level_bins = b_above_3 ? rice_full : 6'd0;
+      byp_next = b_above_3 ? full_bits : 7'(b_signs);
     else if (b_rice_value > 16'(zero_pos))
-      level_bins = rice_full;
+      byp_next = full_bits;
     else
-      level_bins = rice_short;
-
-    byp_next = 7'(level_bins) + (b_group_last ? 7'(b_signs) : 7'd0);
+      byp_next = short_bits;
   end
 
   // ====================================================================

@@ -8,27 +8,28 @@ package re_scan_pkg;
   // Position record from lane_seq to lane_tpl
   // --------------------------------------------------------------------
   typedef struct packed {
-    logic       valid;
-    logic [1:0] strip;
-    logic [4:0] x;
-    logic [4:0] y;
-    logic [3:0] group;
-    logic [3:0] position;
-    logic [1:0] word_lane;
-    logic       last_sig;
-    logic       group_first;
-    logic       group_last;
-    logic       strip_last;
-    logic       cand_last;
-    logic       infer_dc;
-    logic [4:0] neighbour_coded;
-    logic       right_edge;
-    logic       bottom_edge;
-    logic [3:0] corner_group;
-    logic [2:0] log2_sw;
-    logic [2:0] log2_sh;
-    logic       dep_quant;
-    logic       sign_hiding;
+    logic        valid;
+    logic [1:0]  strip;
+    logic [4:0]  x;
+    logic [4:0]  y;
+    logic [15:0] column_hot;
+    logic [15:0] row_hot;
+    logic [3:0]  group;
+    logic [3:0]  position;
+    logic [1:0]  word_lane;
+    logic        last_sig;
+    logic        group_first;
+    logic        group_last;
+    logic        strip_last;
+    logic        cand_last;
+    logic        infer_dc;
+    logic [4:0]  neighbour_coded;
+    logic        right_edge;
+    logic        bottom_edge;
+    logic [3:0]  corner_group;
+    logic [3:0]  log2_area;
+    logic        dep_quant;
+    logic        sign_hiding;
   } pos_rec_t;
 
   // --------------------------------------------------------------------
