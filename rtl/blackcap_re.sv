@@ -149,10 +149,9 @@ module blackcap_re
   logic [LANES-1:0]                 job_st_ok;
   logic [LANES-1:0]                 job_ack;
   logic                             slot_ok;
-  logic [LANES-1:0]                 ld_valid;
-  logic [3:0]                       ld_word;
+  logic [LANES-1:0]                 xfer_step;
+  logic                             xfer_load;
   logic [255:0]                     ld_data;
-  logic [3:0]                       st_word;
   logic [LANES-1:0][255:0]          st_data;
   logic [LANES-1:0][NUM_SLOTS-1:0]  slot_stored_by_lane;
 
@@ -184,10 +183,9 @@ module blackcap_re
       .job_st_slot         (job_st_slot[lane]),
       .job_st_ok           (job_st_ok[lane]),
       .job_ack             (job_ack[lane]),
-      .ld_valid            (ld_valid[lane]),
-      .ld_word             (ld_word),
+      .xfer_step           (xfer_step[lane]),
+      .xfer_load           (xfer_load),
       .ld_data             (ld_data),
-      .st_word             (st_word),
       .st_data             (st_data[lane]),
       .slot_ok_in          (slot_ok),
       .slot_stored_by_lane (slot_stored_by_lane[lane]),
@@ -249,10 +247,9 @@ module blackcap_re
     .job_st_ok              (job_st_ok),
     .job_ack                (job_ack),
     .slot_ok                (slot_ok),
-    .ld_valid               (ld_valid),
-    .ld_word                (ld_word),
+    .xfer_step              (xfer_step),
+    .xfer_load              (xfer_load),
     .ld_data                (ld_data),
-    .st_word                (st_word),
     .st_data                (st_data),
     .slot_stored_by_lane    (slot_stored_by_lane)
   );

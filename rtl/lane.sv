@@ -30,10 +30,9 @@ module lane
   output logic [1:0]           job_st_slot,
   output logic                 job_st_ok,
   input  logic                 job_ack,
-  input  logic                 ld_valid,
-  input  logic [3:0]           ld_word,
+  input  logic                 xfer_step,
+  input  logic                 xfer_load,
   input  logic [255:0]         ld_data,
-  input  logic [3:0]           st_word,
   output logic [255:0]         st_data,
   input  logic                 slot_ok_in,
   input  logic [NUM_SLOTS-1:0] slot_stored_by_lane,
@@ -405,14 +404,12 @@ module lane
   // --------------------------------------------------------------------
 
   logic [3:0]       cost_en;
-  logic [3:0]       cost_bin;
-  logic [3:0][23:0] cost_state;
+  logic [3:0][6:0]  cost_index;
   logic [3:0]       comb_en;
   logic [3:0][4:0]  comb_idx;
   logic [3:0]       comb_bin;
   logic [3:0]       comb_cost_en;
-  logic [3:0]       comb_cost_bin;
-  logic [3:0][23:0] comb_cost_state;
+  logic [3:0][6:0]  comb_cost_index;
   logic [COST_BITS-1:0] comb_total;
 
   lane_ctx u_ctx (
@@ -432,18 +429,15 @@ module lane
     .gt3_en     (gt3_en),
     .gt3_bin    (gt3_bin),
     .cost_en    (cost_en),
-    .cost_bin   (cost_bin),
-    .cost_state (cost_state),
+    .cost_index (cost_index),
     .comb_en    (comb_en),
     .comb_idx   (comb_idx),
     .comb_bin   (comb_bin),
     .comb_cost_en    (comb_cost_en),
-    .comb_cost_bin   (comb_cost_bin),
-    .comb_cost_state (comb_cost_state),
-    .ld_valid   (ld_valid),
-    .ld_word    (ld_word),
+    .comb_cost_index (comb_cost_index),
+    .xfer_step  (xfer_step),
+    .xfer_load  (xfer_load),
     .ld_data    (ld_data),
-    .st_word    (st_word),
     .st_data    (st_data)
   );
 
@@ -455,26 +449,24 @@ module lane
     .byp_bits   (byp_bits),
     .last_pos   (last_pos),
     .bin_en     (cost_en),
-    .bin_val    (cost_bin),
-    .bin_state  (cost_state),
+    .bin_index  (cost_index),
     .comb_total (comb_total),
     .final_sum  (final_sum),
     .total      (total)
   );
 
   lane_comb u_comb (
-    .clk       (pipe_clk),
-    .rst       (rst),
-    .start     (walk_start),
-    .hdr       (cand_q),
-    .bin_en    (comb_en),
-    .bin_idx   (comb_idx),
-    .bin_val   (comb_bin),
-    .state_en  (comb_cost_en),
-    .state_bin (comb_cost_bin),
-    .pre_state (comb_cost_state),
-    .done      (comb_done),
-    .total     (comb_total)
+    .clk         (pipe_clk),
+    .rst         (rst),
+    .start       (walk_start),
+    .hdr         (cand_q),
+    .bin_en      (comb_en),
+    .bin_idx     (comb_idx),
+    .bin_val     (comb_bin),
+    .state_en    (comb_cost_en),
+    .state_index (comb_cost_index),
+    .done        (comb_done),
+    .total       (comb_total)
   );
 
   // --------------------------------------------------------------------

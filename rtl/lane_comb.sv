@@ -13,13 +13,12 @@ module lane_comb
   input  cand_hdr_t            hdr,
 
   // bins to the combiner arrays csbf, last x, last y, cbf, and their
-  // pre-update states two cycles later
+  // fractional-bit table indices two cycles later
   output logic [3:0]           bin_en,
   output logic [3:0][4:0]      bin_idx,
   output logic [3:0]           bin_val,
   input  logic [3:0]           state_en,
-  input  logic [3:0]           state_bin,
-  input  logic [3:0][23:0]     pre_state,
+  input  logic [3:0][6:0]      state_index,
 
   output logic                 done,
   output logic [COST_BITS-1:0] total
@@ -49,21 +48,13 @@ module lane_comb
   endfunction
 
   // luma context offset of the last position prefix, by log2 size 1..5
-  function automatic logic [4:0] last_offset(input logic [2:0] log2_size);
+  function automatic logic [3:0] last_offset(input logic [2:0] log2_size);
     case (log2_size)
-      3'd3:    last_offset = 5'd3;
-      3'd4:    last_offset = 5'd6;
-      3'd5:    last_offset = 5'd10;
-      default: last_offset = 5'd0;
+      3'd3:    last_offset = 4'd3;
+      3'd4:    last_offset = 4'd6;
+      3'd5:    last_offset = 4'd10;
+      default: last_offset = 4'd0;
     endcase
-  endfunction
-
-  function automatic logic [18:0] frac_bits(input logic [23:0] state, input logic bin);
-    logic [14:0] probability;
-    logic [6:0]  index;
-    probability = {1'b0, state[23:10]} + {1'b0, state[9:0], 4'b0000};
-    index = probability[14:8];
-    frac_bits = FRAC_BITS[bin ? index : ~index];
   endfunction
 
   // lowest set bit as an index
@@ -103,8 +94,10 @@ module lane_comb
   logic [3:0]      cbf_coded;
   logic [3:0][3:0] prefix_x;
   logic [3:0][3:0] prefix_y;
-  logic [3:0][3:0] count_x;
-  logic [3:0][3:0] count_y;
+  logic [3:0][3:0] end_x;
+  logic [3:0][3:0] end_y;
+  logic [3:0]      full_x;
+  logic [3:0]      full_y;
   logic [3:0][3:0] last_cg;
   logic [3:0]      has_x;
   logic [3:0]      has_y;
@@ -122,8 +115,10 @@ module lane_comb
       cbf[k] = present[k] & hdr.strips[k].cbf;
       prefix_x[k] = group_idx(hdr.strips[k].last_x);
       prefix_y[k] = group_idx(hdr.strips[k].last_y);
-      count_x[k] = prefix_x[k] + ((prefix_x[k] < cmax_x) ? 4'd1 : 4'd0);
-      count_y[k] = prefix_y[k] + ((prefix_y[k] < cmax_y) ? 4'd1 : 4'd0);
+      full_x[k] = (prefix_x[k] == cmax_x);
+      full_y[k] = (prefix_y[k] == cmax_y);
+      end_x[k] = full_x[k] ? prefix_x[k] - 4'd1 : prefix_x[k];
+      end_y[k] = full_y[k] ? prefix_y[k] - 4'd1 : prefix_y[k];
       last_cg[k] = hdr.strips[k].last_scan[7:4];
       has_x[k] = cbf[k] & (log2_sw != 3'd0);
       has_y[k] = cbf[k] & (log2_sh != 3'd0);
@@ -141,32 +136,33 @@ module lane_comb
   end
 
   // Derived figures are registered at the start, so that the engines
-  // work from registers only.
-  logic [2:0]      log2_gw_q;
-  logic [2:0]      log2_gh_q;
+  // work from registers only. A prefix ends at its last bin, which is a
+  // zero unless the prefix is full (cMax).
+  logic [1:0]      log2_gw_q;
+  logic [1:0]      log2_gh_q;
   logic [3:0]      cbf_q;
-  logic [3:0][3:0] prefix_x_q;
-  logic [3:0][3:0] prefix_y_q;
-  logic [3:0][3:0] count_x_q;
-  logic [3:0][3:0] count_y_q;
+  logic [3:0][3:0] end_x_q;
+  logic [3:0][3:0] end_y_q;
+  logic [3:0]      full_x_q;
+  logic [3:0]      full_y_q;
   logic [3:0][3:0] last_cg_q;
-  logic [2:0]      shift_x_q;
-  logic [2:0]      shift_y_q;
-  logic [4:0]      offset_x_q;
-  logic [4:0]      offset_y_q;
+  logic            shift_x_q;
+  logic            shift_y_q;
+  logic [3:0]      offset_x_q;
+  logic [3:0]      offset_y_q;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      log2_gw_q <= log2_gw;
-      log2_gh_q <= log2_gh;
+      log2_gw_q <= log2_gw[1:0];
+      log2_gh_q <= log2_gh[1:0];
       cbf_q <= cbf;
-      prefix_x_q <= prefix_x;
-      prefix_y_q <= prefix_y;
-      count_x_q <= count_x;
-      count_y_q <= count_y;
+      end_x_q <= end_x;
+      end_y_q <= end_y;
+      full_x_q <= full_x;
+      full_y_q <= full_y;
       last_cg_q <= last_cg;
-      shift_x_q <= (log2_sw + 3'd1) >> 2;
-      shift_y_q <= (log2_sh + 3'd1) >> 2;
+      shift_x_q <= (log2_sw >= 3'd3);
+      shift_y_q <= (log2_sh >= 3'd3);
       offset_x_q <= last_offset(log2_sw);
       offset_y_q <= last_offset(log2_sh);
     end
@@ -195,8 +191,8 @@ module lane_comb
       engine_on[e] = |mask_q[e];
     end
     engine_end[CBF] = 1'b1;
-    engine_end[LASTX] = (x_step == count_x_q[strip_now[LASTX]] - 4'd1);
-    engine_end[LASTY] = (y_step == count_y_q[strip_now[LASTY]] - 4'd1);
+    engine_end[LASTX] = (x_step == end_x_q[strip_now[LASTX]]);
+    engine_end[LASTY] = (y_step == end_y_q[strip_now[LASTY]]);
     engine_end[CSBF] = (cg_q == 4'd1);
     for (int e = 0; e < 4; e++) begin
       mask_next[e] = mask_q[e];
@@ -219,9 +215,7 @@ module lane_comb
     end
   end
 
-  // cg_scan_q copies cg_q for the scan lookup, to halve the counter's load
   logic [3:0] cg_next;
-  logic [3:0] cg_scan_q;
 
   assign cg_next = engine_end[CSBF] ? last_cg_q[csbf_next] - 4'd1 : cg_q - 4'd1;
 
@@ -230,16 +224,13 @@ module lane_comb
       x_step <= '0;
       y_step <= '0;
       cg_q <= last_cg[first_strip(has_csbf)] - 4'd1;
-      cg_scan_q <= last_cg[first_strip(has_csbf)] - 4'd1;
     end else begin
       if (engine_on[LASTX])
         x_step <= engine_end[LASTX] ? 4'd0 : x_step + 4'd1;
       if (engine_on[LASTY])
         y_step <= engine_end[LASTY] ? 4'd0 : y_step + 4'd1;
-      if (engine_on[CSBF]) begin
+      if (engine_on[CSBF])
         cg_q <= cg_next;
-        cg_scan_q <= cg_next;
-      end
     end
   end
 
@@ -249,9 +240,12 @@ module lane_comb
 
   logic [3:0]      first_en_q;
   logic [3:0]      first_bin_q;
-  logic [3:1][4:0] first_idx_q;
+  logic            first_cbf_idx_q;
+  logic [3:0]      first_x_idx_q;
+  logic [3:0]      first_y_idx_q;
   logic [1:0]      csbf_strip_q;
-  logic [7:0]      csbf_pos_q;
+  logic [5:0]      csbf_pos_q;
+  logic [7:0]      csbf_pos;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -262,18 +256,21 @@ module lane_comb
 
   always_ff @(posedge clk) begin
     first_bin_q[CBF] <= cbf_q[strip_now[CBF]];
-    first_idx_q[CBF] <= 5'd2 + ((strip_now[CBF] == 2'd0) ? 5'd0 : {4'd0, cbf_q[strip_now[CBF] - 2'd1]});
+    first_cbf_idx_q <= (strip_now[CBF] != 2'd0) & cbf_q[strip_now[CBF] - 2'd1];
 
-    first_bin_q[LASTX] <= (x_step < prefix_x_q[strip_now[LASTX]]);
-    first_idx_q[LASTX] <= 5'(x_step >> shift_x_q) + offset_x_q;
+    first_bin_q[LASTX] <= ~engine_end[LASTX] | full_x_q[strip_now[LASTX]];
+    first_x_idx_q <= (x_step >> shift_x_q) + offset_x_q;
 
-    first_bin_q[LASTY] <= (y_step < prefix_y_q[strip_now[LASTY]]);
-    first_idx_q[LASTY] <= 5'(y_step >> shift_y_q) + offset_y_q;
+    first_bin_q[LASTY] <= ~engine_end[LASTY] | full_y_q[strip_now[LASTY]];
+    first_y_idx_q <= (y_step >> shift_y_q) + offset_y_q;
 
-    first_bin_q[CSBF] <= hdr.strips[strip_now[CSBF]].cg_map[cg_scan_q];
+    first_bin_q[CSBF] <= hdr.strips[strip_now[CSBF]].cg_map[cg_q];
     csbf_strip_q <= strip_now[CSBF];
-    csbf_pos_q <= diag_pos(log2_gw_q, log2_gh_q, cg_scan_q);
+    csbf_pos_q <= {csbf_pos[6:4], csbf_pos[2:0]};
   end
+
+  // a CG grid is at most 8 wide or tall
+  assign csbf_pos = diag_pos({1'b0, log2_gw_q}, {1'b0, log2_gh_q}, cg_q);
 
   // --------------------------------------------------------------------
   // csbf context from the right and lower neighbours, two more stages
@@ -289,8 +286,8 @@ module lane_comb
   logic       right_inside_q;
   logic       below_inside_q;
 
-  assign cg_x = csbf_pos_q[7:4];
-  assign cg_y = csbf_pos_q[3:0];
+  assign cg_x = {1'b0, csbf_pos_q[5:3]};
+  assign cg_y = {1'b0, csbf_pos_q[2:0]};
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -302,8 +299,8 @@ module lane_comb
   always_ff @(posedge clk) begin
     csbf_bin_q <= first_bin_q[CSBF];
     csbf_strip2_q <= csbf_strip_q;
-    right_index_q <= diag_index(log2_gw_q, log2_gh_q, cg_x + 4'd1, cg_y);
-    below_index_q <= diag_index(log2_gw_q, log2_gh_q, cg_x, cg_y + 4'd1);
+    right_index_q <= diag_index({1'b0, log2_gw_q}, {1'b0, log2_gh_q}, cg_x + 4'd1, cg_y);
+    below_index_q <= diag_index({1'b0, log2_gw_q}, {1'b0, log2_gh_q}, cg_x, cg_y + 4'd1);
     right_inside_q <= (cg_x + 4'd1) < (4'd1 << log2_gw_q);
     below_inside_q <= (cg_y + 4'd1) < (4'd1 << log2_gh_q);
   end
@@ -324,13 +321,23 @@ module lane_comb
       bin_en <= {first_en_q[CBF:LASTX], csbf_en_q};
   end
 
+  logic       cbf_idx_q;
+  logic [3:0] x_idx_q;
+  logic [3:0] y_idx_q;
+  logic       csbf_idx_q;
+
   always_ff @(posedge clk) begin
     bin_val <= {first_bin_q[CBF:LASTX], csbf_bin_q};
-    bin_idx[CBF] <= first_idx_q[CBF];
-    bin_idx[LASTX] <= first_idx_q[LASTX];
-    bin_idx[LASTY] <= first_idx_q[LASTY];
-    bin_idx[CSBF] <= {4'd0, right_coded | below_coded};
+    cbf_idx_q <= first_cbf_idx_q;
+    x_idx_q <= first_x_idx_q;
+    y_idx_q <= first_y_idx_q;
+    csbf_idx_q <= right_coded | below_coded;
   end
+
+  assign bin_idx[CBF] = {4'b0001, cbf_idx_q};
+  assign bin_idx[LASTX] = {1'b0, x_idx_q};
+  assign bin_idx[LASTY] = {1'b0, y_idx_q};
+  assign bin_idx[CSBF] = {4'd0, csbf_idx_q};
 
   // --------------------------------------------------------------------
   // Lookup and accumulation
@@ -341,7 +348,7 @@ module lane_comb
   logic             sum_en_q;
   logic [3:0][18:0] frac_q;
   logic [20:0]      sum_q;
-  logic [31:0]      acc_q;
+  logic [25:0]      acc_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -357,7 +364,7 @@ module lane_comb
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++)
-      frac_q[e] <= state_en[e] ? frac_bits(pre_state[e], state_bin[e]) : 19'd0;
+      frac_q[e] <= state_en[e] ? FRAC_BITS[state_index[e]] : 19'd0;
     sum_q <= 21'(frac_q[0]) + 21'(frac_q[1]) + 21'(frac_q[2]) + 21'(frac_q[3]);
   end
 
@@ -389,12 +396,13 @@ module lane_comb
     if (start)
       acc_q <= '0;
     else if (suffix_en_q)
-      acc_q <= {10'd0, suffix_sum, 15'd0};
+      acc_q <= {4'd0, suffix_sum, 15'd0};
     else if (sum_en_q)
-      acc_q <= acc_q + 32'(sum_q);
+      acc_q <= acc_q + 26'(sum_q);
   end
 
   assign done = ~(|mask_q) & ~(|first_en_q) & ~csbf_en_q & ~(|bin_en) & ~update_busy_q & ~(|state_en) & ~frac_en_q & ~sum_en_q;
-  assign total = {{(COST_BITS - 32){1'b0}}, acc_q};
+  // at most 132 bins of 2^18 and 24 suffix bits, under 2^26
+  assign total = {{(COST_BITS - 26){1'b0}}, acc_q};
 
 endmodule

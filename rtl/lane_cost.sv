@@ -15,23 +15,14 @@ module lane_cost
   input  logic [6:0]           byp_bits,
   input  logic                 last_pos,
 
-  // pre-update states of the coded bins (cycle 6)
+  // table indices of the coded bins (cycle 6)
   input  logic [3:0]           bin_en,
-  input  logic [3:0]           bin_val,
-  input  logic [3:0][23:0]     bin_state,
+  input  logic [3:0][6:0]      bin_index,
 
   input  logic [COST_BITS-1:0] comb_total,
   output logic                 final_sum,
   output logic [COST_BITS-1:0] total
 );
-
-  function automatic logic [18:0] frac_bits(input logic [23:0] state, input logic bin);
-    logic [14:0] probability;
-    logic [6:0]  index;
-    probability = {1'b0, state[23:10]} + {1'b0, state[9:0], 4'b0000};
-    index = probability[14:8];
-    frac_bits = FRAC_BITS[bin ? index : ~index];
-  endfunction
 
   // --------------------------------------------------------------------
   // Packet delay to cycle 6
@@ -73,7 +64,7 @@ module lane_cost
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++)
-      frac_q[k] <= bin_en[k] ? frac_bits(bin_state[k], bin_val[k]) : 19'd0;
+      frac_q[k] <= bin_en[k] ? FRAC_BITS[bin_index[k]] : 19'd0;
     bypass7_q <= valid6_q ? bypass6_q : 7'd0;
   end
 

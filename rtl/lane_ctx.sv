@@ -24,24 +24,21 @@ module lane_ctx
   input  logic              gt3_en,
   input  logic              gt3_bin,
 
-  // pre-update states for the cost lookup
+  // fractional-bit table index of each coded bin, from its pre-update state
   output logic [3:0]        cost_en,
-  output logic [3:0]        cost_bin,
-  output logic [3:0][23:0]  cost_state,
+  output logic [3:0][6:0]   cost_index,
 
-  // combiner bins, and their pre-update states two cycles later
+  // combiner bins, and their table indices two cycles later
   input  logic [3:0]        comb_en,
   input  logic [3:0][4:0]   comb_idx,
   input  logic [3:0]        comb_bin,
   output logic [3:0]        comb_cost_en,
-  output logic [3:0]        comb_cost_bin,
-  output logic [3:0][23:0]  comb_cost_state,
+  output logic [3:0][6:0]   comb_cost_index,
 
-  // load and store buses
-  input  logic              ld_valid,
-  input  logic [3:0]        ld_word,
+  // set transfer, one word a step
+  input  logic              xfer_step,
+  input  logic              xfer_load,
   input  logic [255:0]      ld_data,
-  input  logic [3:0]        st_word,
   output logic [255:0]      st_data
 );
 
@@ -49,47 +46,45 @@ module lane_ctx
   // Array layout
   // --------------------------------------------------------------------
 
-  // position arrays sig, gt1, par, gt3, then combiner arrays csbf, last x,
-  // last y, cbf
+  // Position arrays sig, gt1, par, gt3, then combiner arrays csbf, last x,
+  // last y, cbf. The cbf array holds only contexts 2 and 3, the two that
+  // the combiner codes, so its index is the cbf of the previous strip.
   localparam int ARRAYS = 8;
-  localparam int ARRAY_BASE [ARRAYS] = '{CTX_SIG, CTX_GT1, CTX_PAR, CTX_GT3, CTX_CSBF, CTX_LASTX, CTX_LASTY, CTX_CBF};
-  localparam int ARRAY_SIZE [ARRAYS] = '{36, 21, 21, 21, 2, 20, 20, 4};
+  localparam int ARRAY_BASE [ARRAYS] = '{CTX_SIG, CTX_GT1, CTX_PAR, CTX_GT3, CTX_CSBF, CTX_LASTX, CTX_LASTY, CTX_CBF + 2};
+  localparam int ARRAY_SIZE [ARRAYS] = '{36, 21, 21, 21, 2, 20, 20, 2};
+  localparam int INDEX_BITS [ARRAYS] = '{6, 5, 5, 5, 1, 5, 5, 1};
 
-  localparam int LOAD_BITS = CTX_PER_WORD * STATE_BITS;
+  function automatic int array_of(input int c);
+    for (int a = 0; a < ARRAYS; a++)
+      if (c >= ARRAY_BASE[a] && c < ARRAY_BASE[a] + ARRAY_SIZE[a])
+        return a;
+    return -1;
+  endfunction
 
-  // state of every context, from the registers g_ctx[c].state_q
+  function automatic int shift_of(input int c, input bit second);
+    return second ? int'(CTX_SHIFT1[c]) : int'(CTX_SHIFT0[c]);
+  endfunction
+
+  // range of the window shifts of an array
+  function automatic int shift_min(input int a, input bit second);
+    int value;
+    value = 15;
+    for (int i = 0; i < ARRAY_SIZE[a]; i++)
+      if (shift_of(ARRAY_BASE[a] + i, second) < value)
+        value = shift_of(ARRAY_BASE[a] + i, second);
+    return value;
+  endfunction
+
+  function automatic int shift_max(input int a, input bit second);
+    int value;
+    value = 0;
+    for (int i = 0; i < ARRAY_SIZE[a]; i++)
+      if (shift_of(ARRAY_BASE[a] + i, second) > value)
+        value = shift_of(ARRAY_BASE[a] + i, second);
+    return value;
+  endfunction
+
   wire [NUM_CTX-1:0][STATE_BITS-1:0] state;
-
-  // --------------------------------------------------------------------
-  // Load register
-  // --------------------------------------------------------------------
-
-  // The load bus is registered once here, so the bus from snap_mgr sees
-  // one load per lane. A store still reads the old word, because the
-  // word is replaced one cycle after its store read.
-  logic                 ld_valid_q;
-  logic [3:0]           ld_word_q;
-  logic [LOAD_BITS-1:0] ld_data_q;
-  logic                 load_gclk;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      ld_valid_q <= 1'b0;
-    else
-      ld_valid_q <= ld_valid;
-  end
-
-  clk_gate u_load_gate (
-    .clk         (clk),
-    .enable      (ld_valid),
-    .test_enable (scan_en),
-    .gclk        (load_gclk)
-  );
-
-  always_ff @(posedge load_gclk) begin
-    ld_word_q <= ld_word;
-    ld_data_q <= ld_data[LOAD_BITS-1:0];
-  end
 
   // --------------------------------------------------------------------
   // Arrays with read, bypass select and update loop
@@ -101,124 +96,133 @@ module lane_ctx
 
   assign read_en  = {comb_en, {4{pos_valid}} & {gt3_en, par_en, gt1_en, sig_en}};
   assign read_bin = {comb_bin, gt3_bin, par_bin, gt1_bin, sig_bin};
-  assign read_idx = {{1'b0, comb_idx[3]}, {1'b0, comb_idx[2]}, {1'b0, comb_idx[1]}, {1'b0, comb_idx[0]},
+  assign read_idx = {6'(comb_idx[3] - 5'd2), {1'b0, comb_idx[2]}, {1'b0, comb_idx[1]}, {1'b0, comb_idx[0]},
                      {1'b0, gtx_ctx}, {1'b0, gtx_ctx}, {1'b0, gtx_ctx}, sig_ctx};
 
-  // loop stage and write stage of each array
-  logic [ARRAYS-1:0]        update_en_q;
-  logic [ARRAYS-1:0][5:0]   update_idx_q;
   logic [ARRAYS-1:0]        write_en_q;
-  logic [ARRAYS-1:0][5:0]   write_idx_q;
+  logic [ARRAYS-1:0][5:0]   write_idx;
   logic [ARRAYS-1:0][23:0]  write_q;
   logic [ARRAYS-1:0]        out_en;
-  logic [ARRAYS-1:0]        out_bin;
-  logic [ARRAYS-1:0][23:0]  out_state;
+  logic [ARRAYS-1:0][6:0]   out_index;
 
   for (genvar k = 0; k < ARRAYS; k++) begin : g_array
 
-    logic [23:0] read_value;
-    logic [3:0]  shift0;
-    logic [3:0]  shift1;
-    logic [3:0]  shift0_sel;
-    logic [6:0]  shift1_sel;
-    logic        hit_loop;
-    logic        hit_write;
+    localparam int IW    = INDEX_BITS[k];
+    localparam int MIN0  = shift_min(k, 1'b0);
+    localparam int MIN1  = shift_min(k, 1'b1);
+    localparam int SEL0  = shift_max(k, 1'b0) - MIN0 + 1;
+    localparam int SEL1  = shift_max(k, 1'b1) - MIN1 + 1;
 
-    logic        update_bin_q;
-    logic [23:0] other_q;
-    logic [3:0]  sel_loop_q;
-    logic        sel_cost_q;
-    logic [23:0] sel_loop;
-    logic [3:0]  shift0_sel_q;
-    logic [6:0]  shift1_sel_q;
-    logic [3:0]  shift0_other_q;
-    logic [6:0]  shift1_other_q;
-    logic [9:0]  bias0_q;
-    logic [13:0] bias1_q;
+    logic [IW-1:0]   index;
+    logic [23:0]     read_value;
+    logic [SEL0-1:0] shift0_sel;
+    logic [SEL1-1:0] shift1_sel;
+    logic            hit_loop;
+    logic            hit_write;
 
-    logic [23:0] loop_q;
-    logic [23:0] from_loop;
-    logic [23:0] from_other;
+    logic            update_en_q;
+    logic [IW-1:0]   update_idx_q;
+    logic            update_bin_q;
+    logic [23:0]     other_q;
+    logic            hit_loop_q;
+    logic [SEL0-1:0] shift0_q;
+    logic [SEL1-1:0] shift1_q;
+    logic [IW-1:0]   write_idx_q;
+
+    logic [23:0]     loop_q;
+    logic [23:0]     value;
+    logic [9:0]      drop0;
+    logic [13:0]     drop1;
+    logic [9:0]      bias0;
+    logic [13:0]     bias1;
+    logic [23:0]     next_state;
+    logic [14:0]     probability;
+
+    assign index = read_idx[k][IW-1:0];
 
     // array read and window shifts (cycle 4 for positions)
     always_comb begin
       read_value = '0;
-      shift0 = '0;
-      shift1 = '0;
+      shift0_sel = '0;
+      shift1_sel = '0;
       for (int i = 0; i < ARRAY_SIZE[k]; i++) begin
-        read_value |= {24{read_idx[k] == 6'(i)}} & state[ARRAY_BASE[k] + i];
-        shift0 |= {4{read_idx[k] == 6'(i)}} & CTX_SHIFT0[ARRAY_BASE[k] + i];
-        shift1 |= {4{read_idx[k] == 6'(i)}} & CTX_SHIFT1[ARRAY_BASE[k] + i];
+        if (index == IW'(i)) begin
+          read_value |= state[ARRAY_BASE[k] + i];
+          shift0_sel[int'(CTX_SHIFT0[ARRAY_BASE[k] + i]) - MIN0] = 1'b1;
+          shift1_sel[int'(CTX_SHIFT1[ARRAY_BASE[k] + i]) - MIN1] = 1'b1;
+        end
       end
-    end
-
-    always_comb begin
-      for (int j = 0; j < 4; j++)
-        shift0_sel[j] = (shift0 == 4'(j + 2));
-      for (int j = 0; j < 7; j++)
-        shift1_sel[j] = (shift1 == 4'(j + 5));
     end
 
     // The read misses the two updates still in flight. The older one sits
     // in write_q now and is taken here, so that the loop itself only has
     // to choose between its own register and this one.
-    assign hit_loop  = update_en_q[k] & (read_idx[k] == update_idx_q[k]);
-    assign hit_write = write_en_q[k] & (read_idx[k] == write_idx_q[k]);
+    assign hit_loop  = update_en_q & (index == update_idx_q);
+    assign hit_write = write_en_q[k] & (index == write_idx_q);
 
     always_ff @(posedge pipe_clk) begin
       if (rst)
-        update_en_q[k] <= 1'b0;
+        update_en_q <= 1'b0;
       else
-        update_en_q[k] <= read_en[k];
+        update_en_q <= read_en[k];
     end
 
-    // bias = ((2^n - 1) * bin >> shift) + 1, the +1 completing -drop
     always_ff @(posedge pipe_clk) begin
-      update_idx_q[k] <= read_idx[k];
+      update_idx_q <= index;
       update_bin_q <= read_bin[k];
       other_q <= hit_write ? write_q[k] : read_value;
-      sel_loop_q <= {4{hit_loop}};
-      sel_cost_q <= hit_loop;
-      shift0_sel_q <= shift0_sel;
-      shift1_sel_q <= shift1_sel;
-      shift0_other_q <= shift0_sel;
-      shift1_other_q <= shift1_sel;
-      bias0_q <= (read_bin[k] ? (10'h3ff >> shift0) : 10'd0) + 10'd1;
-      bias1_q <= (read_bin[k] ? (14'h3fff >> shift1) : 14'd0) + 14'd1;
+      hit_loop_q <= hit_loop;
     end
 
-    // Update loop (cycle 5 for positions). Both candidates are updated
-    // before the select, each with its own copy of the shift selects.
-    function automatic logic [23:0] window_update(input logic [23:0] value,
-                                                  input logic [3:0]  sel0,
-                                                  input logic [6:0]  sel1,
-                                                  input logic [9:0]  bias0,
-                                                  input logic [13:0] bias1);
-      logic [9:0]  drop0;
-      logic [13:0] drop1;
+    // an array with a single shift needs no select register
+    if (SEL0 > 1) begin : g_shift0
+      always_ff @(posedge pipe_clk)
+        shift0_q <= shift0_sel;
+    end else begin : g_shift0_fixed
+      assign shift0_q = 1'b1;
+    end
+
+    if (SEL1 > 1) begin : g_shift1
+      always_ff @(posedge pipe_clk)
+        shift1_q <= shift1_sel;
+    end else begin : g_shift1_fixed
+      assign shift1_q = 1'b1;
+    end
+
+    // Update loop (cycle 5 for positions): bypass select, shift, add.
+    // The bias ((2^n - 1) * bin >> shift) + 1 has one bit set, and its +1
+    // completes the negation of the drop.
+    assign value = hit_loop_q ? loop_q : other_q;
+
+    always_comb begin
       drop0 = '0;
       drop1 = '0;
-      for (int j = 0; j < 4; j++)
-        drop0 |= {10{sel0[j]}} & (value[9:0] >> (j + 2));
-      for (int j = 0; j < 7; j++)
-        drop1 |= {14{sel1[j]}} & (value[23:10] >> (j + 5));
-      window_update[9:0]   = value[9:0] + ~drop0 + bias0;
-      window_update[23:10] = value[23:10] + ~drop1 + bias1;
-    endfunction
+      bias0 = '0;
+      bias1 = '0;
+      for (int j = 0; j < SEL0; j++) begin
+        drop0 |= {10{shift0_q[j]}} & (value[9:0] >> (MIN0 + j));
+        bias0[10 - MIN0 - j] = shift0_q[j] & update_bin_q;
+      end
+      for (int j = 0; j < SEL1; j++) begin
+        drop1 |= {14{shift1_q[j]}} & (value[23:10] >> (MIN1 + j));
+        bias1[14 - MIN1 - j] = shift1_q[j] & update_bin_q;
+      end
+      bias0[0] = ~update_bin_q;
+      bias1[0] = ~update_bin_q;
+    end
 
-    assign from_loop  = window_update(loop_q, shift0_sel_q, shift1_sel_q, bias0_q, bias1_q);
-    assign from_other = window_update(other_q, shift0_other_q, shift1_other_q, bias0_q, bias1_q);
+    assign next_state[9:0]   = value[9:0] + ~drop0 + bias0;
+    assign next_state[23:10] = value[23:10] + ~drop1 + bias1;
 
-    // The loop select is held in four copies of six loads each, and
-    // write_q duplicates loop_q so that the array fanout stays off the loop.
-    assign sel_loop = {{6{sel_loop_q[3]}}, {6{sel_loop_q[2]}}, {6{sel_loop_q[1]}}, {6{sel_loop_q[0]}}};
+    // table index of the pre-update state, mirrored for a zero bin
+    assign probability = {1'b0, value[23:10]} + {1'b0, value[9:0], 4'b0000};
 
+    // write_q copies loop_q so that the array fanout stays off the loop
     always_ff @(posedge pipe_clk) begin
-      loop_q <= (sel_loop & from_loop) | (~sel_loop & from_other);
-      write_q[k] <= (sel_loop & from_loop) | (~sel_loop & from_other);
-      write_idx_q[k] <= update_idx_q[k];
-      out_bin[k] <= update_bin_q;
-      out_state[k] <= sel_cost_q ? loop_q : other_q;
+      loop_q <= next_state;
+      write_q[k] <= next_state;
+      write_idx_q <= update_idx_q;
+      out_index[k] <= update_bin_q ? probability[14:8] : ~probability[14:8];
     end
 
     always_ff @(posedge pipe_clk) begin
@@ -226,78 +230,104 @@ module lane_ctx
         write_en_q[k] <= 1'b0;
         out_en[k] <= 1'b0;
       end else begin
-        write_en_q[k] <= update_en_q[k];
-        out_en[k] <= update_en_q[k];
+        write_en_q[k] <= update_en_q;
+        out_en[k] <= update_en_q;
       end
     end
+
+    assign write_idx[k] = 6'(write_idx_q);
 
   end
 
   assign cost_en = out_en[3:0];
-  assign cost_bin = out_bin[3:0];
-  assign cost_state = out_state[3:0];
+  assign cost_index = out_index[3:0];
   assign comb_cost_en = out_en[7:4];
-  assign comb_cost_bin = out_bin[7:4];
-  assign comb_cost_state = out_state[7:4];
+  assign comb_cost_index = out_index[7:4];
+
+  // --------------------------------------------------------------------
+  // Transfer step count
+  // --------------------------------------------------------------------
+
+  // The last word holds five contexts. The other five columns are one
+  // word shorter and stand still on the 15th step, which also stores
+  // zeros in their place.
+  logic [3:0] step_q;
+  logic       last_step_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_q <= '0;
+      last_step_q <= 1'b0;
+    end else if (xfer_step) begin
+      step_q <= last_step_q ? 4'd0 : step_q + 4'd1;
+      last_step_q <= (step_q == 4'(SET_WORDS - 2));
+    end
+  end
 
   // --------------------------------------------------------------------
   // State registers, one clock gate per context
   // --------------------------------------------------------------------
 
-  // The write data is selected by the load valid alone, because a load
-  // never meets an update. Contexts of one array in the same slot of
-  // their words then share one multiplexer.
-  logic [ARRAYS-1:0][CTX_PER_WORD-1:0][STATE_BITS-1:0] write_data;
+  // On a step every word takes the next one, and the last word takes the
+  // load data or the head, so that a store alone rotates the set back.
+  logic [CTX_PER_WORD-1:0][STATE_BITS-1:0] tail;
 
-  always_comb begin
-    for (int a = 0; a < ARRAYS; a++)
-      for (int j = 0; j < CTX_PER_WORD; j++)
-        write_data[a][j] = ld_valid_q ? ld_data_q[STATE_BITS * j +: STATE_BITS] : write_q[a];
+  for (genvar s = 0; s < CTX_PER_WORD; s++) begin : g_tail
+    assign tail[s] = xfer_load ? ld_data[STATE_BITS * s +: STATE_BITS] : state[s];
   end
 
   for (genvar c = 0; c < NUM_CTX; c++) begin : g_ctx
 
-    logic        load_hit;
+    localparam int ARRAY = array_of(c);
+    localparam int SLOT  = c % CTX_PER_WORD;
+    localparam bit SHORT = (SLOT >= NUM_CTX % CTX_PER_WORD);
+
+    logic        shift_en;
     logic        update_hit;
     logic        gclk;
+    logic [23:0] chain;
     logic [23:0] state_q;
 
-    // array and index of this context
-    localparam int ARRAY = (c >= CTX_CBF) ? 7 : (c >= CTX_LASTY) ? 6 : (c >= CTX_LASTX) ? 5 : (c >= CTX_CSBF) ? 4
-                         : (c >= CTX_GT3) ? 3 : (c >= CTX_PAR) ? 2 : (c >= CTX_GT1) ? 1 : 0;
-    localparam int INDEX = c - ARRAY_BASE[ARRAY];
+    assign shift_en = SHORT ? xfer_step & ~last_step_q : xfer_step;
+    assign chain = (c + CTX_PER_WORD < NUM_CTX) ? state[(c + CTX_PER_WORD) % NUM_CTX] : tail[SLOT];
 
-    assign update_hit = write_en_q[ARRAY] & (write_idx_q[ARRAY] == 6'(INDEX));
-    assign load_hit = ld_valid_q & (ld_word_q == 4'(c / CTX_PER_WORD));
+    if (ARRAY >= 0) begin : g_update
+      assign update_hit = write_en_q[ARRAY] & (write_idx[ARRAY] == 6'(c - ARRAY_BASE[ARRAY]));
+    end else begin : g_fixed
+      assign update_hit = 1'b0;
+    end
 
     clk_gate u_gate (
       .clk         (clk),
-      .enable      (load_hit | update_hit),
+      .enable      (shift_en | update_hit),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
 
-    always_ff @(posedge gclk)
-      state_q <= write_data[ARRAY][c % CTX_PER_WORD];
+    if (ARRAY >= 0) begin : g_write
+      always_ff @(posedge gclk)
+        state_q <= xfer_step ? chain : write_q[ARRAY];
+    end else begin : g_hold
+      always_ff @(posedge gclk)
+        state_q <= chain;
+    end
 
     assign state[c] = state_q;
 
   end
 
   // --------------------------------------------------------------------
-  // Store readout
+  // Store data, the head word
   // --------------------------------------------------------------------
 
   always_comb begin
     st_data = '0;
-    for (int w = 0; w < SET_WORDS; w++)
-      for (int j = 0; j < CTX_PER_WORD; j++)
-        if (CTX_PER_WORD * w + j < NUM_CTX)
-          st_data[STATE_BITS * j +: STATE_BITS] |= {STATE_BITS{st_word == 4'(w)}} & state[CTX_PER_WORD * w + j];
+    for (int s = 0; s < CTX_PER_WORD; s++)
+      st_data[STATE_BITS * s +: STATE_BITS] = state[s] & {STATE_BITS{~(last_step_q && s >= NUM_CTX % CTX_PER_WORD)}};
   end
 
-  // A load never meets an update, because the lane runs no walk during its job.
-  load_update_clash : assert property (@(posedge clk) disable iff (rst)
-    !(ld_valid_q && (|write_en_q)));
+  // A step never meets an update, because the lane runs no walk during its job.
+  step_update_clash : assert property (@(posedge clk) disable iff (rst)
+    !(xfer_step && (|write_en_q)));
 
 endmodule

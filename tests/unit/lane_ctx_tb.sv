@@ -27,20 +27,17 @@ module lane_ctx_tb;
   logic              gt3_bin;
 
   logic [3:0]        cost_en;
-  logic [3:0]        cost_bin;
-  logic [3:0][23:0]  cost_state;
+  logic [3:0][6:0]   cost_index;
 
   logic [3:0]        comb_en;
   logic [3:0][4:0]   comb_idx;
   logic [3:0]        comb_bin;
   logic [3:0]        comb_cost_en;
-  logic [3:0]        comb_cost_bin;
-  logic [3:0][23:0]  comb_cost_state;
+  logic [3:0][6:0]   comb_cost_index;
 
-  logic              ld_valid;
-  logic [3:0]        ld_word;
+  logic              xfer_step;
+  logic              xfer_load;
   logic [255:0]      ld_data;
-  logic [3:0]        st_word;
   logic [255:0]      st_data;
 
   always #0.3545 clk = ~clk;
@@ -52,9 +49,11 @@ module lane_ctx_tb;
   // Reference states
   // --------------------------------------------------------------------
 
-  // sig, gt1, par, gt3, csbf, last x, last y, cbf
+  // sig, gt1, par, gt3, csbf, last x, last y, cbf (the combiner codes
+  // only cbf contexts 2 and 3)
   localparam int BASE [8] = '{0, 36, 57, 78, 99, 101, 121, 141};
-  localparam int SIZE [8] = '{36, 21, 21, 21, 2, 20, 20, 4};
+  localparam int SIZE [8] = '{36, 21, 21, 21, 2, 20, 20, 2};
+  localparam int LOW [8]  = '{0, 0, 0, 0, 0, 0, 0, 2};
 
   int unsigned s0_ref [145];
   int unsigned s1_ref [145];
@@ -69,6 +68,9 @@ module lane_ctx_tb;
   // first cycle in which the array holds every position update issued
   int settled = 0;
 
+  // transfer steps made in the current job, so word steps_done is at the head
+  int steps_done = 0;
+
   // Probability update with bin b, per context window shifts
   task automatic update_ref(input int c, input int b);
     int unsigned a0;
@@ -81,6 +83,13 @@ module lane_ctx_tb;
 
   function automatic logic [23:0] packed_ref(input int c);
     return {s1_ref[c][13:0], s0_ref[c][9:0]};
+  endfunction
+
+  // fractional-bit table index of a bin from the state before its update
+  function automatic logic [6:0] index_ref(input int c, input int b);
+    int unsigned probability;
+    probability = s1_ref[c] + 16 * s0_ref[c];
+    return (b != 0) ? 7'(probability >> 8) : ~7'(probability >> 8);
   endfunction
 
   function automatic bit word_known(input int w);
@@ -112,20 +121,10 @@ module lane_ctx_tb;
   typedef struct {
     int          due;
     logic [7:0]  en;
-    logic [7:0]  bin;
-    logic [23:0] state [8];
+    logic [6:0]  index [8];
   } expect_t;
 
   expect_t pending [$];
-
-  // pending loads, applied to the reference two edges after the bus cycle
-  typedef struct {
-    int           due;
-    int           word;
-    logic [255:0] data;
-  } load_t;
-
-  load_t loads [$];
 
   task automatic idle_inputs();
     pos_valid <= 1'b0;
@@ -140,11 +139,11 @@ module lane_ctx_tb;
     sig_ctx <= '0;
     gtx_ctx <= '0;
     comb_en <= '0;
-    comb_idx <= '0;
+    comb_idx <= 5'd2;
     comb_bin <= '0;
-    ld_valid <= 1'b0;
-    ld_word <= '0;
-    ld_data <= '0;
+    xfer_step <= 1'b0;
+    xfer_load <= 1'b0;
+    ld_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   endtask
 
   // Checks made in the middle of a cycle, after its inputs have settled
@@ -152,22 +151,20 @@ module lane_ctx_tb;
     expect_t     e;
     logic [7:0]  want_en;
     logic [7:0]  got_en;
-    logic [7:0]  got_bin;
-    logic [23:0] got_state [8];
+    logic [6:0]  got_index [8];
 
-    // store readout of the current states
-    if (cycle >= settled && word_known(st_word)) begin
+    // the head word, which a store step takes
+    if (cycle >= settled && word_known(steps_done)) begin
       checks++;
-      if (st_data !== word_ref(st_word))
-        fail($sformatf("store word %0d reads %h, expected %h", st_word, st_data, word_ref(st_word)));
+      if (st_data !== word_ref(steps_done))
+        fail($sformatf("head after %0d steps reads %h, expected %h", steps_done, st_data, word_ref(steps_done)));
     end
 
-    // pre-update states, two cycles after their bins
+    // table indices, two cycles after their bins
     got_en = {comb_cost_en, cost_en};
-    got_bin = {comb_cost_bin, cost_bin};
     for (int k = 0; k < 4; k++) begin
-      got_state[k] = cost_state[k];
-      got_state[k + 4] = comb_cost_state[k];
+      got_index[k] = cost_index[k];
+      got_index[k + 4] = comb_cost_index[k];
     end
     want_en = '0;
     if (pending.size() > 0 && pending[0].due == cycle) begin
@@ -176,9 +173,8 @@ module lane_ctx_tb;
       for (int k = 0; k < 8; k++) begin
         if (e.en[k]) begin
           checks++;
-          if (got_bin[k] !== e.bin[k] || got_state[k] !== e.state[k])
-            fail($sformatf("array %0d gives bin %b state %h, expected %b %h",
-                           k, got_bin[k], got_state[k], e.bin[k], e.state[k]));
+          if (got_index[k] !== e.index[k])
+            fail($sformatf("array %0d gives index %0d, expected %0d", k, got_index[k], e.index[k]));
         end
       end
     end
@@ -196,17 +192,21 @@ module lane_ctx_tb;
     logic [7:0] en;
 
     #0.1;
-    while (loads.size() > 0 && loads[0].due == cycle) begin
-      for (int j = 0; j < 10; j++) begin
-        if (10 * loads[0].word + j < 145) begin
-          s0_ref[10 * loads[0].word + j] = loads[0].data[24 * j +: 10];
-          s1_ref[10 * loads[0].word + j] = loads[0].data[24 * j + 10 +: 14];
-          known[10 * loads[0].word + j] = 1'b1;
+    check_cycle();
+
+    // a step replaces the head word when it loads
+    if (xfer_step) begin
+      if (xfer_load) begin
+        for (int j = 0; j < 10; j++) begin
+          if (10 * steps_done + j < 145) begin
+            s0_ref[10 * steps_done + j] = ld_data[24 * j +: 10];
+            s1_ref[10 * steps_done + j] = ld_data[24 * j + 10 +: 14];
+            known[10 * steps_done + j] = 1'b1;
+          end
         end
       end
-      void'(loads.pop_front());
+      steps_done = (steps_done + 1) % 15;
     end
-    check_cycle();
 
     // updates in order of issue
     en = {comb_en, {4{pos_valid}} & {gt3_en, par_en, gt1_en, sig_en}};
@@ -217,27 +217,17 @@ module lane_ctx_tb;
       e.due = cycle + 2;
       e.en = en;
       for (int k = 0; k < 8; k++) begin
-        e.bin[k] = bin_in[k][0];
-        e.state[k] = en[k] ? packed_ref(BASE[k] + idx[k]) : '0;
+        e.index[k] = en[k] ? index_ref(BASE[k] + idx[k], bin_in[k]) : '0;
         if (en[k])
           update_ref(BASE[k] + idx[k], bin_in[k]);
       end
       pending.push_back(e);
     end
 
-    if (ld_valid) begin
-      load_t l;
-      l.due = cycle + 2;
-      l.word = ld_word;
-      l.data = ld_data;
-      loads.push_back(l);
-    end
-
     @(posedge clk);
     #0.05;
     cycle++;
     idle_inputs();
-    st_word <= 4'($urandom_range(0, 14));
   endtask
 
   task automatic drain();
@@ -263,9 +253,10 @@ module lane_ctx_tb;
     gtx_ctx <= 5'(gtx);
   endtask
 
+  // c counts from the first context that the combiner codes
   task automatic combiner(input int k, input int c, input logic b);
     comb_en[k] <= 1'b1;
-    comb_idx[k] <= 5'(c);
+    comb_idx[k] <= 5'(c + LOW[k + 4]);
     comb_bin[k] <= b;
   endtask
 
@@ -277,29 +268,33 @@ module lane_ctx_tb;
     return {s1, s0};
   endfunction
 
-  // A whole set over the load bus, with random gaps. The store reads
-  // each word in the cycle in which the load replaces it.
+  // A whole set over the load bus, with random gaps. Each step stores
+  // the head word, which the load replaces. Bits that hold no context
+  // carry random data, which the file must ignore.
   task automatic load_set(input bit gaps, input bit extremes);
     for (int w = 0; w < 15; w++) begin
       logic [255:0] data;
       data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       if (extremes)
         for (int j = 0; j < 10; j++)
-          data[24 * j +: 24] = ($urandom_range(0, 1) == 1) ? 24'hffffff : 24'h000000;
+          if (10 * w + j < 145)
+            data[24 * j +: 24] = ($urandom_range(0, 1) == 1) ? 24'hffffff : 24'h000000;
       while (gaps && $urandom_range(0, 3) == 0)
         step();
-      ld_valid <= 1'b1;
-      ld_word <= 4'(w);
+      xfer_step <= 1'b1;
+      xfer_load <= 1'b1;
       ld_data <= data;
-      st_word <= 4'(w);
       step();
     end
     drain();
   endtask
 
+  // a store alone, which rotates the set once round
   task automatic read_all();
     for (int w = 0; w < 15; w++) begin
-      st_word <= 4'(w);
+      while ($urandom_range(0, 3) == 0)
+        step();
+      xfer_step <= 1'b1;
       step();
     end
   endtask
@@ -382,7 +377,6 @@ module lane_ctx_tb;
 
     scan_en = 1'b0;
     rst = 1'b1;
-    st_word = '0;
     idle_inputs();
     repeat (3) @(posedge clk);
     #0.05;
@@ -431,6 +425,8 @@ module lane_ctx_tb;
 
     if (pending.size() != 0)
       fail("position results left over");
+    if (steps_done != 0)
+      fail("transfer left in mid-set");
     $display("lane_ctx_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0)
       $display("BENCH PASS");

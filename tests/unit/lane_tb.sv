@@ -29,10 +29,9 @@ module lane_tb;
   logic [1:0]           job_st_slot;
   logic                 job_st_ok;
   logic                 job_ack;
-  logic                 ld_valid;
-  logic [3:0]           ld_word;
+  logic                 xfer_step;
+  logic                 xfer_load;
   logic [255:0]         ld_data;
-  logic [3:0]           st_word;
   logic [255:0]         st_data;
   logic                 slot_ok_in;
   logic [NUM_SLOTS-1:0] slot_stored_by_lane;
@@ -353,22 +352,26 @@ module lane_tb;
         fail("store and end-set load in one job");
     end
 
+    // Words may come with gaps. Bits of a word that hold no context
+    // carry random data, which the lane must ignore.
     for (int w = 0; w < 15; w++) begin
-      // words may come with gaps
       while ($urandom_range(0, 4) == 0)
         next_cycle();
-      if (job_st)
-        st_word <= 4'(w);
-      if (load) begin
-        ld_valid <= 1'b1;
-        ld_word <= 4'(w);
-        ld_data <= {16'($urandom), source[w][239:0]};
-      end
       if (job_st || load) begin
+        logic [255:0] word;
+        word = {16'($urandom), source[w][239:0]};
+        if (w == 14)
+          word[239:120] = {$urandom, $urandom, $urandom, $urandom};
+        xfer_step <= 1'b1;
+        xfer_load <= load;
+        ld_data <= word;
         #0.3;
         stored[w] = st_data;
+        if (job_st && (st_data[255:240] !== '0 || (w == 14 && st_data[239:120] !== '0)))
+          fail($sformatf("store word %0d has bits beyond its contexts: %h", w, st_data));
         next_cycle();
-        ld_valid <= 1'b0;
+        xfer_step <= 1'b0;
+        xfer_load <= 1'b0;
       end
     end
 
@@ -405,10 +408,9 @@ module lane_tb;
   initial begin
     job_ack = 1'b0;
     slot_ok_in = 1'b0;
-    ld_valid = 1'b0;
-    ld_word = '0;
+    xfer_step = 1'b0;
+    xfer_load = 1'b0;
     ld_data = '0;
-    st_word = '0;
     slot_stored_by_lane = '0;
     forever begin
       next_cycle();
