@@ -51,11 +51,10 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set fab_edge  [at_mean_arrival clk_fab]
 
-set fab_in  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*] scan_in[24] rst_fab_n}]
-set fab_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[24]}]
-set core_in  [remove_from_collection [all_inputs] [get_ports {clk_core clk_fab test_mode scan_en}]]
-set core_in  [remove_from_collection $core_in $fab_in]
-set core_out [remove_from_collection [all_outputs] $fab_out]
+set fab_in   [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*] scan_in[24] rst_fab_n}]
+set fab_out  [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[24]}]
+set core_in  [get_ports {lvl_valid lvl_first lvl_tag[*] lvl_data[*] desc_valid desc_data[*] snap_valid snap_first snap_data[*] res_ready rst_core_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
+set core_out [get_ports {lvl_ready desc_ready snap_ready res_valid res_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]}]
 
 set_input_delay  {*}$core_edge -max 1000 $core_in
 set_input_delay  {*}$core_edge -min 0    $core_in
