@@ -39,6 +39,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFL* DFFHQx4*}
 # ----------------------------------------------------------------------
 
 read_rtl -top $top {*}$::env(SYNTH_FILES)
+
+# Kept hierarchy only for the count of cells by unit; the layout takes
+# the flat netlist.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+    set_keep_hierarchy -all
+}
 set_reset_inputs {rst_core_n rst_fab_n}
 set_register_policy keep
 set_keep_registers
