@@ -94,12 +94,23 @@ The streams have the following limits on rate.
 
 * The level stream sustains one beat every two cycles, because the block
   writes one 64-bit word a cycle into its level buffers.
-* ``desc_ready`` is low while the queue holds four descriptors, and while
-  a slot that the next descriptor could allocate or read is still in use
-  (section 6.3). Because it is registered, the second condition is taken
-  from the state of the block and can also hold back a descriptor that asks
-  for no slot. It rises again once the candidates already accepted have
-  loaded or stored that slot, which needs no further descriptor.
+* A descriptor accepted in cycle t is bound to its start set in cycle
+  t + 1, always (section 6). ``desc_ready`` is a register, and it is low
+  in the cycles listed below.
+
+  - the cycle after each acceptance, so that the stream takes at most one
+    descriptor every two cycles
+  - while the queue holds four descriptors
+  - while the slot that the next allocation takes (section 6.3) has a
+    bound reader of its old set that has not loaded it, or an allocated
+    candidate that has not stored it
+  - while any slot has been re-allocated by a descriptor that has still to
+    load its old contents
+
+  These conditions hold back a descriptor that asks for no slot as well,
+  so that every result depends on the order of acceptance alone. They
+  clear once the candidates already accepted have loaded or stored, which
+  needs no further descriptor.
 * ``snap_ready`` is low while no committed buffer is free (section 6.2).
   While a lane loads from the committed SRAM, the snapshot port takes at
   most one beat in two cycles.
@@ -163,13 +174,15 @@ Blackcap-RE Specification, section 2.3, and ``snap_first`` marks beat 0.
 The framing rules are listed below.
 
 * A beat without ``snap_first`` that arrives while a first beat is expected
-  is dropped, and ``snap_framing_error`` is set.
+  is dropped. Every dropped beat sets ``snap_framing_error``, including
+  the beats dropped after a core reset.
 * A first beat that arrives before the current snapshot is complete sets
   ``snap_framing_error``. The incomplete snapshot is abandoned, does not
   become current and does not step the generation, and the new snapshot
   starts at that beat.
 
-A snapshot takes effect at its 15th beat (section 6.2).
+A snapshot takes effect when its 15th beat is accepted at the pins
+(section 6.2).
 
 ------------
 5  Results
@@ -225,10 +238,10 @@ must match results to descriptors by tag.
 6  Start sets
 ----------------
 
-The start set of a candidate is bound in the cycle in which its descriptor
-is accepted. The result of each candidate depends only on the order in
-which descriptors and snapshots are accepted and on the register writes
-that have completed, and not on the timing of the lanes.
+A descriptor accepted at the pins in cycle t is bound to its start set in
+cycle t + 1, in every case. The result of each candidate depends only on
+the order in which descriptors and snapshots are accepted and on the
+register writes that have completed, and not on the timing of the lanes.
 
 6.1  Binding
 ~~~~~~~~~~~~
@@ -238,11 +251,11 @@ The binding for each start source is given below.
 +----------------+----------------------------------------------------------------------------+
 | ``start_src``  | Start set                                                                  |
 +================+============================================================================+
-| 0              | the init set, when ``CTRL.init_valid`` is 1 at acceptance, and otherwise   |
-|                | none (``no_start``)                                                        |
+| 0              | the init set, when ``CTRL.init_valid`` is 1 in the cycle of the bind, and  |
+|                | otherwise none (``no_start``)                                              |
 +----------------+----------------------------------------------------------------------------+
-| 1              | the current committed buffer, when a snapshot has completed since the last |
-|                | core reset, and otherwise none (``no_start``)                              |
+| 1              | the current committed buffer, when a snapshot has taken effect since the   |
+|                | last core reset, and otherwise none (``no_start``)                         |
 +----------------+----------------------------------------------------------------------------+
 | 2              | the slot holding ``start_tag`` (the most recently allocated one if several |
 |                | do), and otherwise the current committed buffer with ``tag_miss``, or none |
@@ -260,11 +273,14 @@ it is stored. A candidate bound to a slot stored as not ok returns
 
 The block keeps three committed buffers. A snapshot is written into a
 buffer that is neither current nor bound to a candidate that has still to
-load it. At its 15th beat that buffer becomes current and the 4-bit
-generation count steps by one, wrapping from 15 to 0. The new buffer is used
-by descriptors accepted from the next cycle on. The generation is 0 after a
-core reset and 1 after the first snapshot. A buffer is released by a
-candidate when the load of that candidate completes.
+load it. When its 15th beat is accepted at the pins in cycle s, that
+buffer becomes current and the 4-bit generation count steps by one,
+wrapping from 15 to 0. Descriptors accepted in cycle s + 1 or later are
+bound to the new buffer and generation, and a descriptor accepted in cycle
+s or earlier to the previous ones. A lane load from the new buffer waits
+until the last beat is written into it. The generation is 0 after a core
+reset and 1 after the first snapshot. A buffer is released by a candidate
+when the load of that candidate completes.
 
 6.3  End-set slots
 ~~~~~~~~~~~~~~~~~~
@@ -277,14 +293,15 @@ candidate has finished, with the end set of the candidate. A candidate with
 ``no_start`` stores its slot as not ok, and an uncodable candidate stores
 its start set.
 
-A slot is in use while a candidate bound to it has still to load it, or
-while it is allocated and not yet stored. ``desc_ready`` stays low while
-the slot under the allocation pointer is in use, so a slot is not
-overwritten before its readers have loaded it. It also stays low while a
-candidate that took the slot it reads has not yet loaded the old contents,
-so that a later descriptor naming the new tag waits. A descriptor whose start set
-is the slot that its own ``keep_end_set`` takes starts from the old
-contents of that slot.
+A slot is in use while a candidate bound to it has still to load its
+contents, or while it is allocated and not yet stored. ``desc_ready`` is
+held low while the slot that the next allocation takes is in use, so a
+slot is not overwritten before its readers have loaded it (section 2). It
+is also held low while a descriptor that re-allocated the slot it reads
+has not yet loaded the old contents, so that no later descriptor can bind
+to the new tag of that slot before the old contents are gone. A descriptor
+whose start set is the slot that its own ``keep_end_set`` takes starts
+from the old contents of that slot.
 
 A chain of candidates is formed by setting ``keep_end_set`` on each
 candidate and naming its tag in ``start_tag`` of the next. A candidate
@@ -323,7 +340,7 @@ The fields behave as follows.
   the write takes effect (section 6.1).
 * ``init_in_use`` is 1 while an accepted candidate bound to the init set
   has not completed its load.
-* ``committed_valid`` is 1 once a snapshot has completed since the last
+* ``committed_valid`` is 1 once a snapshot has taken effect since the last
   core reset, and ``generation`` is the current generation count.
 * ``core_reset_seen`` is set by each core reset and is 1 after a fabric
   reset. It is served in the fabric domain, so it can be read while the
@@ -341,14 +358,15 @@ Specification, slave transfer responses).
 
 * IDLE and BUSY transfers get an OKAY response without wait states.
 * A transfer through the bridge holds ``ahb_hreadyout`` low until the
-  bridge answers. The number of wait states is not fixed, because the
-  request and the acknowledge each pass a two-flop synchronizer in the
+  bridge answers. ``reg_bank`` answers two ``clk_core`` cycles after the
+  request reaches it, but the number of wait states is not fixed, because
+  the request and the acknowledge each pass a two-flop synchronizer in the
   receiving domain. Back-to-back transfers are spaced further, since both
   signals return to low before the next request.
 * A transfer with ``ahb_hsize`` other than 32 bits, to an unmapped or
-  unaligned address, or through the bridge while the core is in reset,
-  gets the two-cycle ERROR response. A write that gets ERROR changes
-  nothing.
+  unaligned address, or through the bridge while the bridge still sees the
+  core in reset (section 8), gets the two-cycle ERROR response. A write
+  that gets ERROR changes nothing.
 
 -----------
 8  Resets
@@ -384,12 +402,12 @@ pin.
 |                   | may be taken at that edge          | then                               |
 +-------------------+------------------------------------+------------------------------------+
 | level stream      | no transfer                        | beats are dropped until a first    |
-| (core reset)      |                                    | beat, setting                      |
+| (core reset)      |                                    | beat, and each dropped beat sets   |
 |                   |                                    | ``lvl_framing_error``              |
 +-------------------+------------------------------------+------------------------------------+
 | snapshot stream   | no transfer                        | beats are dropped until a first    |
-| (core reset)      |                                    | beat, setting                      |
-|                   |                                    | ``snap_framing_error``, and no     |
+| (core reset)      |                                    | beat, and each dropped beat sets   |
+|                   |                                    | ``snap_framing_error``. No         |
 |                   |                                    | committed set is valid             |
 +-------------------+------------------------------------+------------------------------------+
 | descriptor stream | no transfer                        | a descriptor offered in the first  |
@@ -399,22 +417,34 @@ pin.
 |                   |                                    | for ``start_src`` 2, unless CTRL   |
 |                   |                                    | has been written since             |
 +-------------------+------------------------------------+------------------------------------+
-| AHB-Lite (core    | transfers through the bridge, and  | an access in the first cycles ends |
-| reset)            | one pending at the assertion, end  | with ERROR or completes, and from  |
-|                   | with ERROR, and CORE_RST answers   | the fourth ``clk_fab`` edge after  |
-|                   | OKAY                               | ``rst_core_n`` rises it completes. |
-|                   |                                    | CORE_RST reads 1, and INIT and     |
-|                   |                                    | CTRL read 0                        |
+| AHB-Lite (core    | transfers through the bridge, and  | a transfer through the bridge      |
+| reset)            | one pending at the assertion, end  | whose address phase is sampled     |
+|                   | with ERROR, and CORE_RST answers   | before the tenth ``clk_fab`` edge  |
+|                   | OKAY                               | after ``rst_core_n`` rises may end |
+|                   |                                    | with ERROR, and from the tenth     |
+|                   |                                    | edge on it completes. CORE_RST     |
+|                   |                                    | reads 1, and INIT and CTRL read 0  |
 +-------------------+------------------------------------+------------------------------------+
-| AHB-Lite (fabric  | ``ahb_hreadyout`` high and         | an address phase in the first      |
-| reset)            | ``ahb_hresp`` low, and the master  | cycle is captured, its data phase  |
-|                   | must keep ``ahb_hready`` high      | is held with ``ahb_hreadyout`` low |
-|                   |                                    | until it completes, and CORE_RST   |
-|                   |                                    | reads 1                            |
+| AHB-Lite (fabric  | the bus must hold ``ahb_hready``   | an address phase in the first      |
+| reset)            | high. ``ahb_hreadyout`` is known   | cycle is captured, its data phase  |
+|                   | from the first ``clk_fab`` edge in | is held with ``ahb_hreadyout`` low |
+|                   | reset and is high while no         | until it completes, and CORE_RST   |
+|                   | transfer is offered, and           | reads 1                            |
+|                   | ``ahb_hresp`` is low               |                                    |
 +-------------------+------------------------------------+------------------------------------+
 | core streams      | unaffected                         | unaffected                         |
 | (fabric reset)    |                                    |                                    |
 +-------------------+------------------------------------+------------------------------------+
+
+The tenth edge follows from the crossing of the core reset into the fabric
+domain. The core is released two ``clk_core`` edges after ``rst_core_n``
+rises, and the bridge then holds its core-reset indication for 16 more
+``clk_core`` cycles. It does so because a core reset can be shorter than
+one ``clk_fab`` period, and the fabric half must see every core reset to
+end its pending transfer and to set ``core_reset_seen``. These 18 cycles
+of 709 ps (12.8 ns) span at most six ``clk_fab`` edges, and the fabric
+synchronizer takes up to three more. The fabric half therefore sees the
+core out of reset after the ninth edge at the latest.
 
 A transfer through the bridge that is in flight when a fabric reset is
 asserted is abandoned. Whether a write that had already reached the core is
@@ -431,24 +461,29 @@ listed below. Where the order is free, no result depends on it.
 | Requests                   | Outcome                                                        |
 +============================+================================================================+
 | snapshot beat and lane     | they take turns cycle by cycle while both wait, and which goes |
-| load, committed SRAM       | first is free. A load of 15 words takes at most 30 cycles.     |
+| load, committed SRAM       | first is free. The 15 words of a load take at most 30 cycles.  |
 +----------------------------+----------------------------------------------------------------+
-| snapshot completing in the | the descriptor is bound to the previous committed buffer and   |
-| cycle a descriptor is      | generation, and descriptors accepted from the next cycle on    |
-| accepted                   | get the new ones                                               |
+| 15th snapshot beat         | the descriptor is bound to the previous committed buffer and   |
+| accepted in the cycle a    | generation, and descriptors accepted from the next cycle on    |
+| descriptor is accepted     | get the new ones                                               |
++----------------------------+----------------------------------------------------------------+
+| lane load from a committed | the load waits until the beat is written                       |
+| buffer whose 15th beat is  |                                                                |
+| accepted but not yet       |                                                                |
+| written                    |                                                                |
 +----------------------------+----------------------------------------------------------------+
 | snapshot and a bound       | a snapshot writes neither the current buffer nor a bound one,  |
 | committed buffer           | and ``snap_ready`` is low while no buffer is free              |
 +----------------------------+----------------------------------------------------------------+
-| store and load of one      | the store of all 15 words runs first, then the load, 30 cycles |
-| lane, both on the end-set  | in all                                                         |
+| store and load of one      | the store runs first as a job of 15 steps, and the load        |
+| lane, both on the end-set  | follows as a second job of 15 steps                            |
 | SRAM                       |                                                                |
 +----------------------------+----------------------------------------------------------------+
-| store and load of a lane   | one job of 15 cycles, in which the store takes the old value   |
-| on different SRAMs         | of each word in the cycle the load replaces it                 |
+| store and load of a lane   | one job of 15 steps, in which each step stores the head word   |
+| on different SRAMs         | of the lane and loads the tail word                            |
 +----------------------------+----------------------------------------------------------------+
 | jobs of several lanes on   | one lane at a time, and the order among waiting lanes is free  |
-| the load and store buses   |                                                                |
+| the transfer buses         |                                                                |
 +----------------------------+----------------------------------------------------------------+
 | load from a slot that is   | the load waits until the slot is stored                        |
 | allocated but not stored   |                                                                |
@@ -474,8 +509,8 @@ listed below. Where the order is free, no result depends on it.
 | set                        | words. Software avoids this by writing INIT only while         |
 |                            | ``init_in_use`` is 0.                                          |
 +----------------------------+----------------------------------------------------------------+
-| CTRL written in the cycle  | the descriptor is bound with the value before the write        |
-| a descriptor is accepted   |                                                                |
+| CTRL written near the      | the descriptor is bound with the value of ``init_valid`` in    |
+| acceptance of a descriptor | the cycle after its acceptance                                 |
 +----------------------------+----------------------------------------------------------------+
 | STATUS or CORE_RST cleared | the bit stays set                                              |
 | in the cycle a new event   |                                                                |

@@ -23,8 +23,9 @@ The block is one flat hard macro on ASAP7 with the top module
 ``blackcap_re``. The core clock ``clk_core`` runs at 1.41 GHz (709 ps) and
 the fabric clock ``clk_fab`` at 400 MHz. Four identical lanes
 (``LANES = 4``) work side by side, each on a separate candidate, at one
-coefficient position per cycle. The planned size is about 84,000 placed
-cells and ten SRAM macros.
+coefficient position per cycle. The plan estimated about 84,000 placed
+cells, and the first full synthesis gave about 130,000 cells with ten SRAM
+macros (section 7).
 
 The ports, the descriptor, level, result and snapshot layouts, the register
 map and the behaviour at the ports are given in the Blackcap-RE Interface
@@ -183,8 +184,8 @@ Index c     Syntax element (luma)                                 Contexts  Upda
 141 to 144  ``tu_y_coded_flag`` (cbf)                             4         combiner
 ==========  ====================================================  ========  =================
 
-A context set travels as 15 context words of 256 bits, on the load and
-store buses, on the snapshot port and in the snapshot SRAMs. Context c
+A context set travels as 15 context words of 256 bits, on the load bus,
+in the store data, on the snapshot port and in the snapshot SRAMs. Context c
 lies in word c / 10 (integer division) at bits
 [24 (c mod 10) + 23 : 24 (c mod 10)]. Within its field, ``s0`` takes bits
 [9:0] and ``s1`` bits [23:10]. Fields that hold no context (bits [255:240]
@@ -405,22 +406,23 @@ Specification, section 5 states. A candidate without a valid start set, a
 
 A candidate passes through the block in five steps.
 
-1. ``cb_writer`` takes the descriptor into a four-entry queue and binds it
-   to its start set in the cycle of acceptance (section 3.2). It pairs the
-   oldest descriptor still without levels with the next level packet, whose
-   first beat must carry the same tag, and writes the levels into a free lane buffer at one 64-bit word per
-   cycle. A 128-bit beat therefore takes two cycles, and the level stream
-   runs at half rate. Word k of a buffer holds levels 4k to 4k + 3 of the CU
-   in raster order. While it writes, the writer records for each strip the
+1. ``cb_writer`` binds the descriptor to its start set in the cycle after
+   its acceptance and puts it into a four-entry queue (section 3.2). It
+   pairs the oldest descriptor still without levels with the next level
+   packet, whose first beat must carry the same tag, and writes the levels
+   into a free lane buffer at one 64-bit word per cycle. A 128-bit beat
+   therefore takes two cycles, and the level stream runs at half rate.
+   Word k of a buffer holds levels 4k to 4k + 3 of the CU in raster order. While it writes, the writer records for each strip the
    cbf, the last scan index, ``LastSignificantCoeffX`` and
    ``LastSignificantCoeffY``, and a 16-bit map of the CGs that hold a
    non-zero level. It then writes the candidate header and marks the buffer
    complete.
 2. When the buffer is complete and the last update of the previous
    candidate is in the register file, the lane runs a start-set job with
-   ``snap_mgr``. The job loads the new start set over the 256-bit load bus,
-   and stores the previous end set over the store bus when that candidate
-   asked for a slot.
+   ``snap_mgr``. The job shifts the new start set into the register file
+   from the 256-bit load bus, one word a step. The words that leave the
+   head of the register file are the previous end set, which is stored
+   when that candidate asked for a slot.
 3. ``lane_seq`` walks the strips in order, and the CGs and positions of
    each strip in reverse diagonal order (section 2.2). It reads the SRAM
    word of each position in that position's cycle. CGs with a coded flag of
@@ -451,32 +453,70 @@ the lanes. This section describes how the block keeps them.
 The init set is held in ``reg_bank`` as 145 values of 7 bits, and is
 expanded word by word as the load reads it.
 
+``cb_writer`` holds an accepted descriptor in a register beside the pins
+and binds it in the next cycle, always. ``desc_ready`` is a register that
+is computed from the queue and the slot table, so that a bind never has to
+wait. The conditions that hold it low are given in the Blackcap-RE
+Interface Specification, section 2.
+
 The committed SRAM holds three committed buffers at words 0, 16 and 32, each
 15 words long. ``snap_mgr`` keeps for each buffer a valid bit and a count of
 bound readers, and keeps the index of the current buffer and a 4-bit
 generation count. A snapshot is written into a buffer that is neither
 current nor bound. Three buffers allow one to be current, one to be
-written and one to drain its readers.
+written and one to drain its readers. The buffer becomes current when the
+15th beat of the snapshot is accepted at the pins. The beats pass a queue
+before they are written, so a lane load from that buffer waits until its
+last word is in the SRAM.
 
 The end-set SRAM holds four slots at words 16s to 16s + 14 (s = 0 to 3).
 Slots belong to no lane. Each slot has a tag, an allocated bit, a stored
 bit, an ok bit and a reader count, and slots are allocated round robin in
-order of acceptance to descriptors that set ``keep_end_set``.
+order of acceptance to descriptors that set ``keep_end_set``. A load from a
+slot waits until the slot is stored.
 
-A lane stores its end set as soon as the last update of its candidate is in
-the register file, whether or not another candidate is waiting for the lane
-and whether or not the result has been taken. It starts no new walk until
-the store has read all 15 words, because a walk would change the states
-under the store. When the next candidate names the end set that the same
-lane stored last and the lane has loaded nothing since, the lane keeps its
-flops and loads nothing.
+A lane stores its end set as soon as the result of its candidate enters the
+result register of the lane. That register has one more entry behind it,
+so the store waits neither for the result port nor for a next candidate.
+The lane starts no new walk until the store has taken all 15 words,
+because a walk would change the states under the store. When the next
+candidate names the end set that the same lane stored last and the lane
+has loaded nothing since, the lane keeps its flops and loads nothing.
 
-One lane at a time owns the load and store buses for a job. Words 0 to 14
-go out on the load bus, one per cycle. In the cycle in which word w is
-loaded, the store takes the old value of word w from the same lane, so a
-load and a store on different SRAMs run together in 15 cycles. When both use
-the end-set SRAM, the store runs first and the load follows as a second job,
-30 cycles in all. A load from a slot waits until the slot is stored.
+3.2.1  Set transfer
+^^^^^^^^^^^^^^^^^^^
+
+The 145 contexts of a lane form a shift chain of 15 context words, in the
+word layout of section 2.3. A transfer step moves every word of the chain
+one place towards the head (word 14 to word 13, and so on). The head,
+word 0, is the store data of the step. The tail, word 14, takes the load
+data of the step, or the old head on a step that loads nothing. A job that
+stores or loads makes exactly 15 steps, in word order, so that a job that
+only stores rotates the set back into place. Each state bit has one 2:1
+multiplexer, which selects between the chain and the write from the update
+loop.
+
+Word 14 holds only contexts 140 to 144, in the first five of the ten
+24-bit columns of a word. The other five columns are one word shorter.
+They hold still on the 15th step, and the head shows zeros in their place.
+After 15 steps every column has made one full turn.
+
+The 256-bit load bus thus reaches only the ten contexts of the tail in
+each lane, not all 145, and the store side has no word multiplexer,
+because the head is wired straight to ``snap_mgr``. One lane at a time
+owns the buses. ``snap_mgr`` drives a step enable for each lane
+(``xfer_step``) and one shared load flag (``xfer_load``), both from
+registers. A job with a load and a store on different SRAMs makes its 15
+steps once, storing the head and loading the tail in each. When both use
+the end-set SRAM, the store runs as a job of its own and the load follows
+as a second job. A job in which the lane keeps its flops makes no step.
+
+A job holds the buses for 20 cycles: a grant cycle, a start cycle, 15 word
+cycles, the SRAM read and the load register, and the cycle of the
+acknowledge. The lane adds the cycle of its request, so a job takes 21
+cycles from the request to the acknowledge. Snapshot beats that wait for
+the committed SRAM can add up to 15 cycles to a committed load (section
+3.4).
 
 3.3  Lane pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -554,51 +594,56 @@ both macros for simulation.
 3.5  Throughput
 ~~~~~~~~~~~~~~~
 
-The figures of this section are computed from the pipeline, not measured.
-The testbench measures the first of them as ``FIGURE cycles_per_16x16``.
-
 A dense 16x16 candidate (all levels non-zero) has four strips of 64
 positions, all walked, so a lane spends 256 cycles reading positions.
-Between two candidates the lane spends 23 more cycles. Six of them pass
-before the last update is in the register file (section 3.3), one carries
-the job request, 15 carry the words of the job, and one carries the
-acknowledge. A lane therefore takes 256 + 23 = 279 cycles for each dense
-16x16 candidate with a 15-cycle job, and four lanes take
-279 / 4 = 69.75 cycles a candidate. The figures for each start source are
-listed below for four lanes.
+Between two candidates the lane spends 32 more cycles. The start-set job
+takes 21 cycles from the request to the acknowledge (section 3.2.1).
+Three cycles pass between the acknowledge and the first read, and the
+result is offered 8 cycles after the last read, in the last cycle before
+the lane can request its next job. A
+lane therefore takes 256 + 32 = 288 cycles for each dense 16x16 candidate,
+and four lanes take 288 / 4 = 72 cycles a candidate. This is the goal
+exactly, with no margin.
 
-=============================================  ========  =========  =============
-Start source of each candidate                 Job       Per lane   Per candidate
-=============================================  ========  =========  =============
-committed set, no snapshot traffic             15        279        69.75
-init set                                       15        279        69.75
-end set kept in the flops of the lane          15        279        69.75
-end set of another lane, with a store pending  30        294        73.5
-committed set, with snapshot traffic           up to 30  up to 294  up to 73.5
-=============================================  ========  =========  =============
+The figures for each start source are computed from the control of the
+lane and ``snap_mgr`` below, for four lanes. Only the first row is
+measured, by the testbench run ``workload``, which sends 48 dense 16x16
+candidates with committed starts and prints ``FIGURE cycles_per_16x16``
+from the spacing of results 8 to 40, rounded up. It prints 72.
 
-The job of a kept set is the store of the previous end set alone. A chain in
-which each candidate asks for a slot and starts from the end set of another
-lane pays 15 cycles more a candidate, because its store and its load meet
-on the end-set SRAM. The goal of at most 72 cycles a candidate is therefore
-measured on committed starts without snapshot traffic.
+==============================================  =====================  ==========  =============
+Start source of each candidate                  Jobs                   Per lane    Per candidate
+==============================================  =====================  ==========  =============
+committed set, no snapshot traffic              one of 15 steps        288         72
+init set                                        one of 15 steps        288         72
+end set of another lane, no store pending       one of 15 steps        288         72
+committed set, with snapshot beats waiting      one of 15 steps        up to 303   up to 75.75
+end set kept in the flops of the lane           store, then keep       295         73.75
+end set of another lane, with a store pending   store, then load       309         77.25
+==============================================  =====================  ==========  =============
+
+A store pending beside a committed or init load shares its job and costs
+nothing. A kept set follows a store job of 21 cycles with a keep job of 7
+cycles, and a chain that starts from the end set of another lane follows
+the store job with a full load job, because its store and its load meet on
+the end-set SRAM. The goal is therefore measured on committed starts
+without snapshot traffic.
 
 Two shared resources bound the block as a whole. The writer needs
-W x H / 4 cycles a candidate, 64 cycles for a 16x16, which stays below
-69.75. The load and store buses carry one job at a time, 17 cycles a
-candidate with its request and acknowledge, 68 cycles in each 279 with four
-lanes.
+W x H / 4 cycles a candidate, 64 cycles for a 16x16, which stays below 72.
+The buses carry one job at a time, 20 cycles each, which is 80 cycles in
+each 288 with four lanes. For candidates of 48 positions or fewer the
+buses set the rate, at one candidate every 20 cycles.
 
 3.6  Number of lanes
 ~~~~~~~~~~~~~~~~~~~~
 
 ``LANES`` is a parameter of the RTL and is set to 4. The worst-case latency
 of section 3.3 is ``9 + (LANES - 1)`` cycles, which meets the 12-cycle limit
-only for ``LANES <= 4``. The throughput of section 3.5 is ``279 / LANES``
+only for ``LANES <= 4``. The throughput of section 3.5 is ``288 / LANES``
 cycles a candidate, which meets the goal of 72 only for ``LANES >= 4``
-(279 / 3 = 93). Four lanes is the only value that meets both. The cell count
-of the trial synthesis at ``LANES = 4`` is recorded and sizes the outline
-(section 5).
+(288 / 3 = 96). Four lanes is the only value that meets both, so ``LANES``
+stays at 4 although the cell count is above the plan (section 7).
 
 ----------------------------
 4  Clocks, resets and test
@@ -641,6 +686,9 @@ A core reset alone clears the lanes, the descriptor queue, the writer, the
 validity of all committed buffers and slots, the slot table, the generation
 count and ``reg_bank``. The SRAM contents are kept but are no longer valid.
 The fabric domain keeps running and records the reset in a sticky bit.
+The bridge stretches its core-reset indication, so that the fabric half
+sees even a core reset shorter than one ``clk_fab`` period, as the
+Blackcap-RE Interface Specification, section 8 states.
 
 A fabric reset alone clears the AHB slave and the fabric half of the
 bridge. The core keeps running, and ``reg_bank``, the start sets and all
@@ -653,9 +701,9 @@ section 8.
 
 Clock gates are ASAP7 ``ICGx1_ASAP7_75t_R`` cells behind the ``clk_gate``
 wrapper, with the test enable driven by ``scan_en``. Each context of each
-lane has a gate of its own, enabled when a load writes its word or a bin
-updates it, which gives 145 gates a lane. Each lane has a further gate that stops it
-while it is idle.
+lane has a gate of its own, enabled on each transfer step that moves it
+and when a bin updates it, which gives 145 gates a lane. Each lane has a
+further gate that stops its pipeline while it is idle.
 
 4.4  Test
 ~~~~~~~~~
@@ -680,9 +728,9 @@ Capture is timed by the func constraints.
 -------------
 
 The outline is a 2:1 rectangle, long east to west, sized for 63%
-utilization of cells, taps and macros over the core. With the areas of
-section 7 the core is about 265 um by 133 um. The outline is fixed at RTL
-freeze from the trial netlist. The regions follow the data flow, which runs
+utilization of cells, taps and macros over the core. It is sized from the
+synthesized netlist (section 7), and the first placement has a die of
+322.92 um by 161.46 um. The outline is fixed at RTL freeze. The regions follow the data flow, which runs
 from west to east in each lane, as sketched below (not to scale).
 
 ::
@@ -714,8 +762,9 @@ The regions are placed as follows.
 * The two snapshot SRAMs sit on the north edge above the middle of the
   bands. The west one is placed at MY and the east one at R0, so that their
   pin edges face each other across a channel that holds ``snap_mgr``.
-  ``reg_bank`` lies beside them. The load and store buses run south across
-  the bands over the context columns.
+  ``reg_bank`` lies beside them. The load bus and the store data of each
+  lane run south across the bands to the head and tail words of the
+  context columns.
 * ``res_arb`` lies at the middle of the east edge, and the AHB slave at the
   south-west, near ``clk_fab``.
 
@@ -766,18 +815,38 @@ keep to a separate share.
 7  Derived sizes and margins
 ------------------------------
 
-**Area and outline.** The trial estimate is 24,000 flops at 0.36 um² and
-60,000 other cells at 0.08 um², which gives 8,640 + 4,800 = 13,440 um² of
-cells. The eight ``fakeram_256x64`` (16.72 um x 42.0 um) add 5,618 um² and
-the two ``fakeram7_64x256`` (33.25 um x 46.8 um) add 3,112 um², 8,730 um²
-in all. At 63% utilization the core needs (13,440 + 8,730) / 0.63 =
-35,190 um². A 2:1 rectangle of that area is 265.3 um by 132.6 um. A column
-of three level SRAMs is 126 um tall, which leaves about 7 um of the core
-height.
+**Cell count.** The plan estimated about 84,000 placed cells at
+``LANES = 4``. The first full synthesis at ``LANES = 4`` gave about 130,000
+cells, about 31,600 of them registers, and 28,300 um² of area with the ten
+SRAMs included. The two are compared below, each named by what produced it.
 
-**Cell count.** The estimate is made up as the table below shows. The cell
-ceiling of the sign-off configuration is 112,000 synthesized cells, which
-with the sign-off factor of 1.5 is twice the planned count.
++------------------------------------+------------------+-------------------+
+| Part                               | Plan's estimate  | First synthesis   |
++====================================+==================+===================+
+| context register file, one lane    | 9,500            | 12,700            |
++------------------------------------+------------------+-------------------+
+| lane                               | 18,000           | 29,000            |
++------------------------------------+------------------+-------------------+
+| four lanes                         | 72,000           | 116,000           |
++------------------------------------+------------------+-------------------+
+| shared units                       | 12,000           | about 14,000      |
++------------------------------------+------------------+-------------------+
+| block                              | 84,000           | about 130,000     |
++------------------------------------+------------------+-------------------+
+| registers in the block             | 24,000           | 31,600            |
++------------------------------------+------------------+-------------------+
+
+The difference lies in the lanes. Each context has its own clock gate, each
+of the 3,480 state bits of a lane has a 2:1 multiplexer for the shift chain
+beside the write from the update loop, and the position path carries
+pipeline registers through the stages of section 3.3, all four times
+over. The count is above the cell ceiling of 112,000 synthesized cells in
+the sign-off configuration, which with the sign-off factor of 1.5 is twice
+the planned count. ``LANES`` stays at 4 all the same, because it is the
+only value that meets both the 12-cycle latency and the 72-cycle
+throughput (section 3.6).
+
+The plan's estimate was made up as the table below shows.
 
 +---------------------------------------------+---------------+-----------+------------------+
 | Part                                        | Cells each    | Copies    | Cells            |
@@ -805,6 +874,32 @@ with the sign-off factor of 1.5 is twice the planned count.
 | total                                       |               |           | 84,000           |
 +---------------------------------------------+---------------+-----------+------------------+
 
+**Area and outline.** The plan counted 24,000 flops at 0.36 um² and 60,000
+other cells at 0.08 um², 13,440 um² of cells. The eight ``fakeram_256x64``
+(16.72 um x 42.0 um) add 5,618 um² and the two ``fakeram7_64x256``
+(33.25 um x 46.8 um) add 3,112 um², 8,730 um² in all. At 63% utilization
+the plan's core was (13,440 + 8,730) / 0.63 = 35,190 um², or 265.3 um by
+132.6 um.
+
+The outline as built is sized by the floorplan script from the synthesized
+netlist. The areas that it counts are listed below.
+
+=================================================  =============
+Item                                               Area
+=================================================  =============
+standard cells of the netlist                      20,134 um²
+allowance for the larger scan flops                2,400 um²
+allowance for taps                                 234 um²
+SRAMs                                              8,730 um²
+total                                              31,498 um²
+core at 63%                                        49,997 um²
+=================================================  =============
+
+In whole rows and sites the core is 318.60 um by 157.14 um, and with a
+margin of 2.16 um on each side the die is 322.92 um by 161.46 um. The
+utilization as built is 62.8%. A column of three level SRAMs is 126 um
+tall, which leaves 31 um of the core height.
+
 **Port budgets.** The margin inside the block is the period less the
 external delay and the setup uncertainty. It is listed below for each
 interface.
@@ -823,24 +918,28 @@ clock to output, and 240 ps with the 10% derate. The level register beside
 the macro then has about 709 - 240 - 21 = 448 ps for wire and setup. This
 figure is an estimate.
 
-**Load bus fanout.** Each bit of the 256-bit load bus reaches one state bit
-of each word in each lane, 145 x 24 x 4 / 256 = 54 flops a bit on average.
+**Load bus fanout.** Each of the 240 used bits of the load bus reaches the
+tail word of each lane, one multiplexer input in each of four lanes. A bus
+that wrote every word directly would reach 145 x 24 x 4 / 256 = 54 flops a
+bit on average.
 
 **Clock reach.** The farthest registers sit at the north-east of the lanes,
-about 265 + 133 = 398 um from the clock pin along the routing directions.
+about 323 + 161 = 484 um from the clock pin along the routing directions.
 The trunk and tree must cover that distance within 380 ps.
 
 **Latency and throughput.** The latency is 9 cycles nominal and
-9 + 3 = 12 at most (section 3.3). The throughput is 69.75 cycles for each
-dense 16x16 candidate with committed starts (section 3.5).
+9 + 3 = 12 at most (section 3.3). The throughput is 288 / 4 = 72 cycles
+for each dense 16x16 candidate with committed starts (section 3.5), which
+the testbench measures as 72.
 
 -----------
 8  Targets
 -----------
 
 The targets below are the limits of the specification, at the SS corner,
-0.63 V and 100 C with OCV, and hold at the FF corner. Measured results are
-recorded with the runs, not in this document.
+0.63 V and 100 C with OCV, and hold at the FF corner. Measured results,
+other than the size and throughput of section 7, are recorded with the
+runs.
 
 +--------------------------------+-------------------------------+---------------------------+
 | Target                         | Value                         | Checked by                |
