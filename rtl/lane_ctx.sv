@@ -84,7 +84,20 @@ module lane_ctx
     return value;
   endfunction
 
+  // The PDK's flops have only a QN output, and synthesis keeps the
+  // polarity of every register, so a register whose true value is read
+  // costs an inverter per bit. The read, loop and write registers below
+  // hold the complement for that reason. The state words alternate: even
+  // words hold the complement and odd words the state, so that a shift
+  // step goes from QN to D without an inverter. The inversions left are
+  // shared: one per array bit on the write data and one per bit of the
+  // tail of word 14.
+  function automatic bit inverted_word(input int c);
+    return (c / CTX_PER_WORD) % 2 == 0;
+  endfunction
+
   wire [NUM_CTX-1:0][STATE_BITS-1:0] state;
+  wire [NUM_CTX-1:0][STATE_BITS-1:0] state_qn;
 
   // --------------------------------------------------------------------
   // Arrays with read, bypass select and update loop
@@ -101,7 +114,7 @@ module lane_ctx
 
   logic [ARRAYS-1:0]        write_en_q;
   logic [ARRAYS-1:0][5:0]   write_idx;
-  logic [ARRAYS-1:0][23:0]  write_q;
+  logic [ARRAYS-1:0][23:0]  write_n_q;
   logic [ARRAYS-1:0]        out_en;
   logic [ARRAYS-1:0][6:0]   out_index;
 
@@ -115,6 +128,9 @@ module lane_ctx
 
     logic [IW-1:0]   index;
     logic [23:0]     read_value;
+    logic [23:0]     read_even;
+    logic [23:0]     read_odd;
+    logic            odd_hit;
     logic [SEL0-1:0] shift0_sel;
     logic [SEL1-1:0] shift1_sel;
     logic            hit_loop;
@@ -123,13 +139,13 @@ module lane_ctx
     logic            update_en_q;
     logic [IW-1:0]   update_idx_q;
     logic            update_bin_q;
-    logic [23:0]     other_q;
+    logic [23:0]     other_n_q;
     logic            hit_loop_q;
     logic [SEL0-1:0] shift0_q;
     logic [SEL1-1:0] shift1_q;
     logic [IW-1:0]   write_idx_q;
 
-    logic [23:0]     loop_q;
+    logic [23:0]     loop_n_q;
     logic [23:0]     value;
     logic [9:0]      drop0;
     logic [13:0]     drop1;
@@ -140,22 +156,32 @@ module lane_ctx
 
     assign index = read_idx[k][IW-1:0];
 
-    // array read and window shifts (cycle 4 for positions)
+    // Array read and window shifts (cycle 4 for positions). Odd words are
+    // read from QN and inverted once behind the multiplexer.
     always_comb begin
-      read_value = '0;
+      read_even = '0;
+      read_odd = '0;
+      odd_hit = 1'b0;
       shift0_sel = '0;
       shift1_sel = '0;
       for (int i = 0; i < ARRAY_SIZE[k]; i++) begin
         if (index == IW'(i)) begin
-          read_value |= state[ARRAY_BASE[k] + i];
+          if (inverted_word(ARRAY_BASE[k] + i)) begin
+            read_even |= state_qn[ARRAY_BASE[k] + i];
+          end else begin
+            read_odd |= state_qn[ARRAY_BASE[k] + i];
+            odd_hit = 1'b1;
+          end
           shift0_sel[int'(CTX_SHIFT0[ARRAY_BASE[k] + i]) - MIN0] = 1'b1;
           shift1_sel[int'(CTX_SHIFT1[ARRAY_BASE[k] + i]) - MIN1] = 1'b1;
         end
       end
     end
 
+    assign read_value = read_even | ({24{odd_hit}} & ~read_odd);
+
     // The read misses the two updates still in flight. The older one sits
-    // in write_q now and is taken here, so that the loop itself only has
+    // in write_n_q now and is taken here, so that the loop itself only has
     // to choose between its own register and this one.
     assign hit_loop  = update_en_q & (index == update_idx_q);
     assign hit_write = write_en_q[k] & (index == write_idx_q);
@@ -170,7 +196,7 @@ module lane_ctx
     always_ff @(posedge pipe_clk) begin
       update_idx_q <= index;
       update_bin_q <= read_bin[k];
-      other_q <= hit_write ? write_q[k] : read_value;
+      other_n_q <= hit_write ? write_n_q[k] : ~read_value;
       hit_loop_q <= hit_loop;
     end
 
@@ -192,7 +218,7 @@ module lane_ctx
     // Update loop (cycle 5 for positions): bypass select, shift, add.
     // The bias ((2^n - 1) * bin >> shift) + 1 has one bit set, and its +1
     // completes the negation of the drop.
-    assign value = hit_loop_q ? loop_q : other_q;
+    assign value = hit_loop_q ? ~loop_n_q : ~other_n_q;
 
     always_comb begin
       drop0 = '0;
@@ -217,10 +243,10 @@ module lane_ctx
     // table index of the pre-update state, mirrored for a zero bin
     assign probability = {1'b0, value[23:10]} + {1'b0, value[9:0], 4'b0000};
 
-    // write_q copies loop_q so that the array fanout stays off the loop
+    // write_n_q copies loop_n_q so that the array fanout stays off the loop
     always_ff @(posedge pipe_clk) begin
-      loop_q <= next_state;
-      write_q[k] <= next_state;
+      loop_n_q <= ~next_state;
+      write_n_q[k] <= ~next_state;
       write_idx_q <= update_idx_q;
       out_index[k] <= update_bin_q ? probability[14:8] : ~probability[14:8];
     end
@@ -281,6 +307,7 @@ module lane_ctx
     localparam int ARRAY = array_of(c);
     localparam int SLOT  = c % CTX_PER_WORD;
     localparam bit SHORT = (SLOT >= NUM_CTX % CTX_PER_WORD);
+    localparam bit INVERTED = inverted_word(c);
 
     logic        shift_en;
     logic        update_hit;
@@ -304,15 +331,22 @@ module lane_ctx
       .gclk        (gclk)
     );
 
-    if (ARRAY >= 0) begin : g_write
+    if (ARRAY >= 0 && INVERTED) begin : g_write_inverted
       always_ff @(posedge gclk)
-        state_q <= xfer_step ? chain : write_q[ARRAY];
+        state_q <= xfer_step ? ~chain : write_n_q[ARRAY];
+    end else if (ARRAY >= 0) begin : g_write
+      always_ff @(posedge gclk)
+        state_q <= xfer_step ? chain : ~write_n_q[ARRAY];
+    end else if (INVERTED) begin : g_hold_inverted
+      always_ff @(posedge gclk)
+        state_q <= ~chain;
     end else begin : g_hold
       always_ff @(posedge gclk)
         state_q <= chain;
     end
 
-    assign state[c] = state_q;
+    assign state_qn[c] = ~state_q;
+    assign state[c] = INVERTED ? state_qn[c] : state_q;
 
   end
 
