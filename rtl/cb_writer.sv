@@ -75,22 +75,19 @@ module cb_writer
   // Descriptor input stage
   // ====================================================================
 
-  // One register at the pins. desc_ready rises only when that register
-  // is empty and the queue has room, so a descriptor is bound in the
-  // cycle after it is taken unless the bind stalls.
+  // One register at the pins, and the bind in the next cycle. desc_ready
+  // is low in the cycle after a handshake, while the queue could fill and
+  // while the slot state holds binding, so the bind never has to wait.
   logic [41:0] desc_bits;
   desc_t       desc_head;
   logic        desc_held;
   logic        desc_room;
   logic        desc_push;
-  logic        desc_pop;
-  logic        desc_held_next;
   logic        queue_room_next;
 
-  assign desc_ready     = desc_room & !rst;
-  assign desc_push      = desc_valid & desc_ready;
-  assign desc_held_next = desc_push | (desc_held & !desc_pop);
-  assign desc_head      = desc_t'({22'd0, desc_bits});
+  assign desc_ready = desc_room & !bind_stall & !rst;
+  assign desc_push  = desc_valid & desc_ready;
+  assign desc_head  = desc_t'({22'd0, desc_bits});
 
   always_ff @(posedge clk) begin
     if (desc_push) begin
@@ -103,8 +100,8 @@ module cb_writer
       desc_held <= 1'b0;
       desc_room <= 1'b1;
     end else begin
-      desc_held <= desc_held_next;
-      desc_room <= !desc_held_next && queue_room_next;
+      desc_held <= desc_push;
+      desc_room <= !desc_push && queue_room_next;
     end
   end
 
@@ -127,8 +124,10 @@ module cb_writer
   assign bind_keep      = desc_head.keep_end_set;
   assign bind_shape_bad = (desc_head.log2_width_m2 == 2'd0) && (desc_head.log2_height_m2 == 2'd0);
 
-  assign bind_fire = desc_held && !queue_full && !bind_stall && !rst;
-  assign desc_pop  = bind_fire;
+  assign bind_fire = desc_held && !rst;
+
+  bind_while_stalled : assert property (@(posedge clk) rst !== 1'b0 || bind_fire !== 1'b1 || bind_stall === 1'b0);
+  bind_into_full     : assert property (@(posedge clk) rst !== 1'b0 || bind_fire !== 1'b1 || queue_full === 1'b0);
 
   always_comb begin
     bound.tag            = desc_head.tag;

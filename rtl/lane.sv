@@ -334,6 +334,7 @@ module lane
   for (genvar b = 0; b < 2; b++) begin : g_buf
     lvl_buf_ram u_ram (
       .clk    (clk),
+      .rst    (rst),
       .w_en   (wr_en & (wr_buf == 1'(b))),
       .w_addr (wr_addr),
       .w_data (wr_data),

@@ -4,6 +4,7 @@
 
 module lvl_buf_ram (
   input  logic        clk,
+  input  logic        rst,
   input  logic        w_en,
   input  logic [7:0]  w_addr,
   input  logic [63:0] w_data,
@@ -25,7 +26,8 @@ module lvl_buf_ram (
     .rd_out  (r_data)
   );
 
-  // One port only
-  write_read_clash : assert property (@(posedge clk) !(w_en === 1'b1 && r_en === 1'b1));
+  // One port only. The check is off during the core reset, because the
+  // enables come from registers that start in any state.
+  write_read_clash : assert property (@(posedge clk) rst !== 1'b0 || !(w_en === 1'b1 && r_en === 1'b1));
 
 endmodule

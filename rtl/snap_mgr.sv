@@ -80,6 +80,7 @@ module snap_mgr
 
   snap_ram u_commit_ram (
     .clk    (clk),
+    .rst    (rst),
     .w_en   (commit_w_en),
     .w_addr (commit_w_addr),
     .w_data (commit_w_data),
@@ -90,6 +91,7 @@ module snap_mgr
 
   snap_ram u_end_ram (
     .clk    (clk),
+    .rst    (rst),
     .w_en   (end_w_en),
     .w_addr (end_w_addr),
     .w_data (end_w_data),
@@ -198,16 +200,6 @@ module snap_mgr
     end
   end
 
-  // The target slot must be free of readers and of an unstored producer.
-  // A read of a slot whose old contents are still owed to the descriptor
-  // that re-allocated it also waits, because that reader alone may load
-  // the slot before its new contents are stored.
-  logic keep_blocked;
-  logic read_blocked;
-
-  assign keep_blocked    = slot_readers[alloc_ptr] != '0 || (slot_alloc[alloc_ptr] && !slot_valid[alloc_ptr]);
-  assign read_blocked    = bind_kind == START_END_SET && slot_old_reader[hit_slot];
-  assign bind_stall      = (bind_keep && keep_blocked) || read_blocked;
   assign bind_gen        = generation;
   assign bind_store_slot = alloc_ptr;
 
@@ -274,6 +266,41 @@ module snap_mgr
   lane_t        stored_lane;
   logic         stored_ok;
 
+  logic [NUM_SLOTS-1:0] slot_read;
+  logic [NUM_SLOTS-1:0] slot_release;
+  logic [NUM_SLOTS-1:0] readers_left;
+  logic [NUM_SLOTS-1:0] producer_owed;
+  logic [NUM_SLOTS-1:0] old_reader_next;
+  logic [1:0]           alloc_ptr_next;
+
+  // Slot state at the end of this cycle, this cycle's bind included
+  always_comb begin
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      slot_read[s]       = bind_end_set && hit_slot == 2'(s);
+      slot_release[s]    = release_end_set && job_index == 2'(s);
+      readers_left[s]    = slot_read[s]
+                        || (slot_readers[s] != '0 && !(slot_release[s] && slot_readers[s] == count_t'(1)));
+      producer_owed[s]   = (bind_alloc && alloc_ptr == 2'(s))
+                        || (slot_alloc[s] && !slot_valid[s] && !(store_last && stored_slot == 2'(s)));
+      old_reader_next[s] = (bind_alloc && alloc_ptr == 2'(s) && slot_read[s])
+                        || (slot_old_reader[s] && !slot_release[s]);
+    end
+  end
+
+  assign alloc_ptr_next = alloc_ptr + 2'(bind_alloc);
+
+  // Every descriptor is held at the pins while the next allocation's slot
+  // is still owed to a reader or to its producer, or while a slot's old
+  // contents are owed to the descriptor that re-allocated it. Binding then
+  // never waits, so a binding depends on the order of acceptance alone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bind_stall <= 1'b0;
+    end else begin
+      bind_stall <= readers_left[alloc_ptr_next] || producer_owed[alloc_ptr_next] || old_reader_next != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_alloc          <= '0;
@@ -287,13 +314,11 @@ module snap_mgr
         slot_readers[s] <= '0;
       end
     end else begin
+      slot_old_reader <= old_reader_next;
+      alloc_ptr       <= alloc_ptr_next;
+
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        slot_readers[s] <= slot_readers[s]
-                         + count_t'(bind_end_set && hit_slot == 2'(s))
-                         - count_t'(release_end_set && job_index == 2'(s));
-        if (release_end_set && job_index == 2'(s)) begin
-          slot_old_reader[s] <= 1'b0;
-        end
+        slot_readers[s] <= slot_readers[s] + count_t'(slot_read[s]) - count_t'(slot_release[s]);
       end
 
       // 15th word written
@@ -308,12 +333,8 @@ module snap_mgr
         slot_tag[alloc_ptr]   <= bind_tag;
         slot_alloc[alloc_ptr] <= 1'b1;
         slot_valid[alloc_ptr] <= 1'b0;
-        alloc_ptr             <= alloc_ptr + 2'd1;
         for (int l = 0; l < LANES; l++) begin
           slot_stored_by_lane[l][alloc_ptr] <= 1'b0;
-        end
-        if (bind_end_set && hit_slot == alloc_ptr) begin
-          slot_old_reader[alloc_ptr] <= 1'b1;
         end
       end
     end
@@ -419,16 +440,39 @@ module snap_mgr
   // Committed buffers
   // ====================================================================
 
-  logic                snap_done;
+  logic                last_beat;
+  logic                commit;
+  logic [1:0]          commit_buf;
+  logic                fill_done;
   logic [BUFFERS-1:0]  fill_busy_next;
   logic [1:0]          current_next;
   logic                committed_valid_next;
   logic [BUFFERS-1:0]  free_next;
   logic                in_snap_next;
 
-  assign snap_done            = queue_write && queue_head_last;
-  assign current_next         = snap_done ? queue_head_buf : current;
-  assign committed_valid_next = committed_valid || snap_done;
+  // A snapshot counts from the handshake of its 15th beat. The switch is
+  // made while that beat is in the input stage, so a descriptor taken in
+  // the cycle after the handshake already binds to it, whether or not
+  // the SRAM has the word yet. Loads wait for the fill instead.
+  assign last_beat = beat && !snap_first && in_snap && in_word == LAST_WORD;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit <= 1'b0;
+    end else begin
+      commit <= last_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_beat) begin
+      commit_buf <= in_buf;
+    end
+  end
+
+  assign fill_done            = queue_write && queue_head_last;
+  assign current_next         = commit ? commit_buf : current;
+  assign committed_valid_next = committed_valid || commit;
   assign in_snap_next         = beat ? (snap_first || (in_snap && in_word != LAST_WORD)) : in_snap;
 
   // The buffer that stops being current may take a reader in this very
@@ -436,7 +480,7 @@ module snap_mgr
   // the descriptor inputs out of the snap_ready path.
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
-      fill_busy_next[b] = (fill_busy[b] || (claim && claim_buf == 2'(b))) && !(snap_done && queue_head_buf == 2'(b));
+      fill_busy_next[b] = (fill_busy[b] || (claim && claim_buf == 2'(b))) && !(fill_done && queue_head_buf == 2'(b));
       free_next[b]      = !fill_busy_next[b]
                        && !(committed_valid && current == 2'(b))
                        && !(committed_valid_next && current_next == 2'(b))
@@ -454,7 +498,7 @@ module snap_mgr
     end else begin
       current         <= current_next;
       committed_valid <= committed_valid_next;
-      generation      <= generation + 4'(snap_done);
+      generation      <= generation + 4'(commit);
       fill_busy       <= fill_busy_next;
       snap_ready      <= queue_count_next < 2'd2 && (in_snap_next || free_next != '0);
     end
@@ -514,11 +558,21 @@ module snap_mgr
   lane_t            last_lane;
   lane_t            candidate_lane;
 
-  // An end-set load waits for its slot. The descriptor that re-allocated
+  logic [3:0] buf_written;
+
+  assign buf_written = {1'b0, ~fill_busy};
+
+  read_before_fill : assert property (@(posedge clk) rst !== 1'b0 || commit_r_en !== 1'b1 || buf_written[commit_r_addr[5:4]] === 1'b1);
+
+  // A committed load waits until its buffer holds all 15 words. An
+  // end-set load waits for its slot, but the descriptor that re-allocated
   // a slot may still load the old contents.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       eligible[l] = job_req[l];
+      if (job_ld[l] == LOAD_COMMITTED && !job_keep[l]) begin
+        eligible[l] = job_req[l] && buf_written[job_ld_idx[l]];
+      end
       if (job_ld[l] == LOAD_END_SET && !job_keep[l]) begin
         eligible[l] = job_req[l] && (slot_valid[job_ld_idx[l]] || slot_old_reader[job_ld_idx[l]]);
       end

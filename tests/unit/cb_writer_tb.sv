@@ -371,18 +371,58 @@ module cb_writer_tb;
     bind_store_slot = 2'($urandom);
   end
 
-  logic stall_keep;
-  logic stall_any;
-
-  // A slot in use stalls a keep_end_set descriptor now and then
-  always_comb begin
-    bind_stall = bind_keep ? stall_keep : stall_any;
-  end
+  // The slot state of the snapshot manager is a register that can turn
+  // against binding only through a bind, and clears at any time
+  int stall_percent;
 
   always @(posedge clk) begin
+    logic fired;
+    fired = !rst && bind_fire;
     #0.05;
-    stall_keep = ($urandom_range(99, 0) < 30);
-    stall_any  = ($urandom_range(99, 0) < 3);
+    if (rst) begin
+      bind_stall = 1'b0;
+    end else if (fired) begin
+      bind_stall = ($urandom_range(99, 0) < stall_percent);
+    end else if (bind_stall) begin
+      bind_stall = ($urandom_range(99, 0) < 90);
+    end
+  end
+
+  // ====================================================================
+  // Descriptor handshake rules
+  // ====================================================================
+
+  // desc_ready follows from state alone: low in the cycle after a
+  // handshake, with four entries queued and while bind_stall is high.
+  // A descriptor is bound in the cycle after its handshake, always.
+  int   binds_done = 0;
+  int   packets_started = 0;
+  logic taken_last = 1'b0;
+  int   held_cycles = 0;
+  int   full_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      binds_done      = 0;
+      packets_started = 0;
+      taken_last      = 1'b0;
+    end else begin
+      logic expected_ready;
+      if (wr_en != '0 && wr_addr == 8'd0) packets_started++;
+      expected_ready = !taken_last && !bind_stall && (binds_done - packets_started) < 4;
+      if (desc_ready !== expected_ready) begin
+        fail($sformatf("desc_ready %b, expected %b (queued %0d, bind_stall %b, taken last cycle %b)",
+                       desc_ready, expected_ready, binds_done - packets_started, bind_stall, taken_last));
+      end
+      if (bind_fire !== taken_last) begin
+        fail($sformatf("bind_fire %b in the cycle after a handshake %b", bind_fire, taken_last));
+      end
+      if (desc_valid && desc_ready && bind_stall) fail("descriptor taken while bind_stall");
+      if (bind_stall && desc_valid) held_cycles++;
+      if (binds_done - packets_started == 4) full_cycles++;
+      binds_done += int'(bind_fire);
+      taken_last = desc_valid && desc_ready;
+    end
   end
 
   // ====================================================================
@@ -600,6 +640,7 @@ module cb_writer_tb;
     if (!$value$plusargs("hold=%d", hold_max)) hold_max = 100;
     if (hold_max < 1) hold_max = 1;
     if (!$value$plusargs("candidates=%d", candidates)) candidates = 300;
+    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 30;
     reset_test = $test$plusargs("reset");
     void'($urandom(seed));
 
@@ -665,8 +706,9 @@ module cb_writer_tb;
 
     wait_done(200000);
 
-    $display("candidates %0d, headers %0d, truncated %0d, foreign packets %0d, framing errors %0d of %0d, choices %0d",
-             cands.size(), headers_seen, truncated_seen, mismatch_sent, framing_seen, framing_expected, choices);
+    $display("candidates %0d, headers %0d, truncated %0d, foreign packets %0d, framing errors %0d of %0d, choices %0d, cycles held by bind_stall %0d, with a full queue %0d",
+             cands.size(), headers_seen, truncated_seen, mismatch_sent, framing_seen, framing_expected, choices,
+             held_cycles, full_cycles);
     if (headers_seen != cands.size()) fail("missing headers");
     if (framing_seen != framing_expected) fail("framing error count");
     if (errors == 0) begin

@@ -7,6 +7,7 @@
 module lvl_buf_ram_tb;
 
   logic        clk = 1'b0;
+  logic        rst;
   logic        w_en;
   logic [7:0]  w_addr;
   logic [63:0] w_data;
@@ -61,9 +62,18 @@ module lvl_buf_ram_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     written = '0;
-    w_en = 1'b0;
-    r_en = 1'b0;
     check_pending = 1'b0;
+
+    // Enables in any state while the reset is asserted
+    rst = 1'b1;
+    repeat (4) begin
+      w_en <= 1'b1;
+      r_en <= 1'b1;
+      @(posedge clk);
+    end
+    rst <= 1'b0;
+    w_en <= 1'b0;
+    r_en <= 1'b0;
     @(posedge clk);
 
     // Overwrite, never merge

@@ -191,6 +191,165 @@ module snap_mgr_tb;
   endfunction
 
   // ====================================================================
+  // Generation model
+  // ====================================================================
+
+  // A snapshot counts from the handshake of its 15th beat: a bind two
+  // cycles later (a descriptor taken at the pins one cycle later) already
+  // gets the new generation.
+  bit         model_in_snap = 1'b0;
+  int         model_word = 0;
+  bit         model_commit_due = 1'b0;
+  logic [3:0] model_gen = '0;
+  bit         model_committed = 1'b0;
+  int         cycle = 0;
+  int         last_beat_cycle = 0;
+  int         gen_binds = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst) begin
+      model_in_snap    = 1'b0;
+      model_commit_due = 1'b0;
+      model_gen        = '0;
+      model_committed  = 1'b0;
+    end else begin
+      check(generation === model_gen && committed_valid === model_committed,
+            $sformatf("generation %0d valid %b, expected %0d valid %b", generation, committed_valid, model_gen, model_committed));
+      if (bind_fire) begin
+        check(bind_gen === model_gen, $sformatf("bind %0d cycles after a 15th beat got generation %0d, expected %0d",
+                                                cycle - last_beat_cycle, bind_gen, model_gen));
+        if (bind_src == 2'd1 && !bind_shape_bad) begin
+          check((bind_kind == START_COMMITTED) == model_committed, "committed binding against the committed state");
+        end
+        gen_binds++;
+      end
+      if (model_commit_due) begin
+        model_gen++;
+        model_committed  = 1'b1;
+        model_commit_due = 1'b0;
+      end
+      if (snap_valid && snap_ready) begin
+        if (snap_first) begin
+          model_in_snap = 1'b1;
+          model_word    = 1;
+        end else if (model_in_snap) begin
+          if (model_word == SET_WORDS - 1) begin
+            model_in_snap    = 1'b0;
+            model_commit_due = 1'b1;
+            last_beat_cycle  = cycle;
+          end else begin
+            model_word++;
+          end
+        end
+      end
+    end
+  end
+
+  // ====================================================================
+  // Slot table model
+  // ====================================================================
+
+  // bind_stall is a register: high while the slot of the next allocation
+  // has a reader or an unstored producer, or while any slot is re-allocated
+  // by a descriptor that has still to load its old contents. A bind counts
+  // from the next cycle, a released reader from the ack cycle and a store
+  // from the cycle after its ack.
+  int          slot_readers [NUM_SLOTS];
+  bit          slot_alloc [NUM_SLOTS];
+  bit          slot_stored [NUM_SLOTS];
+  bit          slot_old_reader [NUM_SLOTS];
+  logic [15:0] slot_tag [NUM_SLOTS];
+  int          alloc_next = 0;
+  bit          store_due [NUM_SLOTS];
+  int          stall_checks = 0;
+  int          stall_high = 0;
+
+  task automatic slots_clear();
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      slot_readers[s]    = 0;
+      slot_alloc[s]      = 1'b0;
+      slot_stored[s]     = 1'b0;
+      slot_old_reader[s] = 1'b0;
+      store_due[s]       = 1'b0;
+    end
+    alloc_next = 0;
+  endtask
+
+  function automatic bit model_stall();
+    bit any_old;
+    any_old = 1'b0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      any_old |= slot_old_reader[s];
+    end
+    return slot_readers[alloc_next] != 0 || (slot_alloc[alloc_next] && !slot_stored[alloc_next]) || any_old;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && bind_fire) begin
+      int  hit;
+      int  s;
+      hit = -1;
+      for (int age = 1; age <= NUM_SLOTS; age++) begin
+        s = (alloc_next - age + NUM_SLOTS) % NUM_SLOTS;
+        if (hit < 0 && slot_alloc[s] && slot_tag[s] == bind_start_tag) begin
+          hit = s;
+        end
+      end
+      if (bind_src == 2'd2 && !bind_shape_bad) begin
+        if (hit >= 0) begin
+          check(bind_kind == START_END_SET && int'(bind_idx) == hit && !bind_tag_miss,
+                $sformatf("lookup of tag %0d gave kind %0d slot %0d, expected slot %0d", bind_start_tag, bind_kind, bind_idx, hit));
+        end else begin
+          check(bind_kind != START_END_SET && bind_tag_miss, $sformatf("tag %0d not in any slot", bind_start_tag));
+        end
+      end
+      check(int'(bind_store_slot) == alloc_next, "allocation out of order");
+      if (bind_kind == START_END_SET) begin
+        slot_readers[bind_idx]++;
+      end
+      if (bind_keep) begin
+        if (bind_kind == START_END_SET && int'(bind_idx) == alloc_next) begin
+          slot_old_reader[alloc_next] = 1'b1;
+        end
+        slot_alloc[alloc_next]  = 1'b1;
+        slot_stored[alloc_next] = 1'b0;
+        slot_tag[alloc_next]    = bind_tag;
+        alloc_next = (alloc_next + 1) % NUM_SLOTS;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst) begin
+      slots_clear();
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (store_due[s]) begin
+          slot_stored[s] = 1'b1;
+          store_due[s]   = 1'b0;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (job_ack[l]) begin
+          if (job_ld[l] == LOAD_END_SET) begin
+            slot_readers[job_ld_idx[l]]--;
+            slot_old_reader[job_ld_idx[l]] = 1'b0;
+          end
+          if (job_st[l]) begin
+            store_due[job_st_slot[l]] = 1'b1;
+          end
+        end
+      end
+      check(bind_stall === model_stall(), $sformatf("bind_stall %b, expected %b (next slot %0d: readers %0d, allocated %b, stored %b)",
+                                                    bind_stall, model_stall(), alloc_next, slot_readers[alloc_next],
+                                                    slot_alloc[alloc_next], slot_stored[alloc_next]));
+      stall_checks++;
+      stall_high += int'(bind_stall);
+    end
+  end
+
+  // ====================================================================
   // Drivers
   // ====================================================================
 
@@ -533,6 +692,53 @@ module snap_mgr_tb;
     end
   endtask
 
+  // Snapshots complete while committed loads hold up their SRAM writes.
+  // The generation must still step two cycles after the 15th beat's
+  // handshake, and the loads must still see whole sets.
+  int commit_lag_max = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_commit_ram.w_en && dut.u_commit_ram.w_addr[3:0] == 4'(SET_WORDS - 1)) begin
+      if (cycle - last_beat_cycle > commit_lag_max) begin
+        commit_lag_max = cycle - last_beat_cycle;
+      end
+    end
+  end
+
+  task automatic test_commit_at_handshake();
+    bind_result_t readers [LANES];
+    bind_result_t marker;
+    bit           snapping;
+    for (int round = 0; round < 3; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        do_bind(2'd1, '0, 16'(200 + l), 1'b0, 1'b0, readers[l]);
+      end
+      snapping = 1'b1;
+      fork
+        begin
+          for (int l = 0; l < LANES; l++) begin
+            load_and_check(l, readers[l], "load beside a snapshot");
+          end
+        end
+        begin
+          repeat (2 + round) @(negedge clk);
+          snap_set = random_set();
+          send_beats(snap_set, 0, SET_WORDS - 1, 0);
+          expected_gen++;
+          gen_data[expected_gen] = snap_set;
+          repeat (3) @(negedge clk);
+          snapping = 1'b0;
+        end
+        begin
+          while (snapping) begin
+            do_bind(2'd3, '0, 16'd250, 1'b0, 1'b0, marker);
+          end
+        end
+      join
+    end
+    check(commit_lag_max >= 2, $sformatf("15th word written at most %0d cycles after its handshake", commit_lag_max));
+  endtask
+
   // Snapshot beats and committed loads share the SRAM fairly
   int bind_owner = -1;
 
@@ -590,12 +796,11 @@ module snap_mgr_tb;
              snap_cycles[0], snap_cycles[1], snap_cycles[2], worst_job);
   endtask
 
-  // End-set slots in acceptance order, the stall rule, lookups and stores
+  // End-set slots in acceptance order, the hold rule, lookups and stores
   task automatic test_slots();
     bind_result_t alloc [6];
     bind_result_t reader;
     bind_result_t pending_reader;
-    set_t expected;
 
     // Fresh slots after a reset, allocated in order
     do_reset(2);
@@ -611,11 +816,13 @@ module snap_mgr_tb;
       check(alloc[n].store_slot == 2'(n), $sformatf("allocation %0d went to slot %0d", n, alloc[n].store_slot));
     end
 
-    // A fifth keep finds slot 0 allocated and not stored
+    // The next allocation finds slot 0 unstored, which holds every descriptor
     probe_bind(2'd3, '0, 1'b1, stall);
-    check(stall, "keep not stalled by an unstored producer");
+    check(stall, "binding not held by the unstored producer of the next slot");
+    walk(0);
+    run_job(0, LOAD_NONE, 2'd0, 1'b0, 1'b1, 2'd0, 1'b1, ok, cycles);
     probe_bind(2'd3, '0, 1'b0, stall);
-    check(!stall, "descriptor without keep stalled");
+    check(!stall, "binding held after the producer stored");
 
     // A reader of tag 501 waits for the producer's store
     do_bind(2'd2, 16'd501, 16'd600, 1'b0, 1'b0, pending_reader);
@@ -633,23 +840,20 @@ module snap_mgr_tb;
       end
     join
 
-    // Store the other three, slot 2 by a no_start candidate
-    walk(0);
-    run_job(0, LOAD_NONE, 2'd0, 1'b0, 1'b1, 2'd0, 1'b1, ok, cycles);
+    // Store the other two, slot 2 by a no_start candidate
     walk(1);
     run_job(1, LOAD_NONE, 2'd0, 1'b0, 1'b1, 2'd2, 1'b0, ok, cycles);
     walk(2);
     run_job(2, LOAD_NONE, 2'd0, 1'b0, 1'b1, 2'd3, 1'b1, ok, cycles);
     check(slot_stored_by_lane[0] == 4'b0001 && slot_stored_by_lane[1] == 4'b0100, "slot_stored_by_lane after stores");
 
-    // A reader on slot 0 blocks its re-allocation
+    // A reader of slot 0 holds binding from the next cycle on
     do_bind(2'd2, 16'd500, 16'd601, 1'b0, 1'b0, reader);
     check(reader.kind == START_END_SET && reader.idx == 2'd0, "lookup of tag 500");
-    probe_bind(2'd3, '0, 1'b1, stall);
-    check(stall, "keep not stalled by a reader of the target slot");
+    check(bind_stall, "reader of the next slot did not hold binding in the next cycle");
     load_and_check(1, reader, "end-set load");
     probe_bind(2'd3, '0, 1'b1, stall);
-    check(!stall, "keep stalled after the reader left");
+    check(!stall, "binding held after the reader left");
 
     // Slot with ok = 0 reports it at the ack
     do_bind(2'd2, 16'd502, 16'd602, 1'b0, 1'b0, reader);
@@ -673,8 +877,8 @@ module snap_mgr_tb;
     // Lane 3 stored slot 1 and keeps its flops for it
     do_bind(2'd2, 16'd501, 16'd605, 1'b0, 1'b0, reader);
     check(reader.idx == 2'd1 && slot_stored_by_lane[3][1], "keep-flops case not offered");
-    probe_bind(2'd3, '0, 1'b1, stall);
-    check(stall, "keep not stalled by a keep-flops reader");
+    probe_bind(2'd0, '0, 1'b0, stall);
+    check(stall, "binding not held by a keep-flops reader of the next slot");
     run_job(3, LOAD_END_SET, 2'd1, 1'b1, 1'b0, 2'd0, 1'b0, ok, cycles);
     check(ok, "keep-flops job slot_ok");
     probe_bind(2'd3, '0, 1'b1, stall);
@@ -694,8 +898,8 @@ module snap_mgr_tb;
     old_contents = slot_data[1];
     do_bind(2'd2, 16'd501, 16'd700, 1'b1, 1'b0, self);
     check(self.kind == START_END_SET && self.idx == 2'd1 && self.store_slot == 2'd1, "self read binding");
-    probe_bind(2'd2, 16'd700, 1'b0, stalled);
-    check(stalled, "reader of the new tag not stalled while the old contents are unread");
+    probe_bind(2'd0, '0, 1'b0, stalled);
+    check(stalled, "binding not held while the old contents are unread");
     load_and_check(2, self, "self read");
     check(lane_equals(2, old_contents), "self read did not get the old contents");
 
@@ -792,6 +996,7 @@ module snap_mgr_tb;
     test_reset_mid_snapshot();
     test_buffer_reuse();
     test_bind_during_snapshot();
+    test_commit_at_handshake();
     test_alternation();
     test_slots();
     test_self_read();
@@ -799,6 +1004,8 @@ module snap_mgr_tb;
     test_concurrent_jobs();
 
     repeat (5) @(negedge clk);
+    $display("binds checked %0d, bind_stall checked %0d cycles (%0d high), 15th word written up to %0d cycles after its handshake",
+             gen_binds, stall_checks, stall_high, commit_lag_max);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
