@@ -10,8 +10,11 @@ Blackcap-RE Design Review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could
 show with a failing case. A second review of the fixed plan found six more
-cases (SR-1 to SR-6). All fixes are part of the Blackcap-RE Specification
-and the Blackcap-RE Interface Specification.
+cases (SR-1 to SR-6). The changed design, with its word shift chain, its
+binding in the cycle after acceptance and its snapshots that take effect at
+the handshake of the 15th beat, was reviewed again in the same way, and its
+cases are RR-1 to RR-16. All fixes are part of the Blackcap-RE
+Specification and the Blackcap-RE Interface Specification.
 
 The findings are listed below. The last column names the testbench run or
 flow check that covers each one, and says where that check does not pass
@@ -156,6 +159,131 @@ yet.
 |        | and with 3 a dense 16x16 takes  |          | recorded and sizes the       |                              |
 |        | 279 / 3 = 93 cycles against the |          | outline.                     |                              |
 |        | goal of 72.                     |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-1   | A descriptor with               | high     | The lookup uses the slot     | ``chains``, a descriptor     |
+|        | ``keep_end_set`` names the old  |          | table as it was before the   | that reads the slot it       |
+|        | tag of the slot that its own    |          | descriptor's own allocation. | replaces, followed by a      |
+|        | allocation takes, or its own    |          | A reader of the old contents | reader of its new tag        |
+|        | tag. A lookup that saw the      |          | of a slot is granted its     |                              |
+|        | allocation would miss the old   |          | load without waiting for the |                              |
+|        | contents or bind to the         |          | slot to be stored again.     |                              |
+|        | descriptor's own end set, whose |          |                              |                              |
+|        | load then waits for its own     |          |                              |                              |
+|        | store, and the block hangs.     |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-2   | The 15th snapshot beat and a    | high     | The buffer that has just     | ``snapshots``, a snapshot    |
+|        | ``start_src`` 1 descriptor are  |          | stopped being current counts | that completes in the cycle  |
+|        | accepted in the same cycle. In  |          | as busy for one more cycle,  | a descriptor is accepted     |
+|        | the next cycle the old buffer   |          | so the reader is counted     |                              |
+|        | was no longer counted as        |          | before ``snap_ready`` can    |                              |
+|        | current and had no reader yet,  |          | offer the buffer. A tag miss |                              |
+|        | so ``snap_ready`` could admit a |          | that falls back to the       |                              |
+|        | new snapshot into the buffer    |          | committed set is covered     |                              |
+|        | that the descriptor was binding |          | alike.                       |                              |
+|        | to.                             |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-3   | Synthesis of the changed design | high     | Not taken, because the       | synthesis cell count.        |
+|        | gives more cells than the       |          | 72-cycle throughput is a     | Whether sign-off of the      |
+|        | sign-off machine takes in one   |          | locked goal and ``LANES =    | whole block fits in memory   |
+|        | level. ``LANES = 3`` was        |          | 3`` gives 96. The count was  | is open.                     |
+|        | proposed.                       |          | cut instead, from 124,429 to |                              |
+|        |                                 |          | 117,422 cells, which is      |                              |
+|        |                                 |          | still 5,422 above the        |                              |
+|        |                                 |          | ceiling of 112,000.          |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-4   | A lane keeps its flops for the  | medium   | Each slot records the lane   | ``chains``, and the lane     |
+|        | slot that it stored last,       |          | that stored it, and the      | unit bench                   |
+|        | although the slot has since     |          | record is cleared when the   |                              |
+|        | been allocated again and stored |          | slot is allocated again. A   |                              |
+|        | by another lane. The candidate  |          | lane keeps its flops only    |                              |
+|        | starts from an old set.         |          | when the record of the bound |                              |
+|        |                                 |          | slot names it.               |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-5   | A lane is granted a load from a | medium   | A job is granted only when   | random chains of ``chains``. |
+|        | slot that is not stored yet and |          | its load source is stored    | There is no directed case.   |
+|        | holds the transfer buses while  |          | (end set) or written         |                              |
+|        | it waits. The lane that is to   |          | (committed buffer).          |                              |
+|        | store that slot cannot get the  |          |                              |                              |
+|        | buses, and the block deadlocks. |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-6   | With fixed priority among lanes | medium   | Jobs are granted round       | snapshot manager unit bench, |
+|        | that wait for a job, a lane     |          | robin, starting from the     | four lanes asking at once.   |
+|        | with a high index can wait      |          | lane after the last one      | The order of grants is not   |
+|        | without bound.                  |          | served.                      | checked.                     |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-7   | With two result entries in a    | medium   | Only the older result of     | ``latency``, with the RTL    |
+|        | lane, the second result of a    |          | each lane takes part in the  | assertion                    |
+|        | lane (for example a             |          | order. The second joins when |                              |
+|        | ``no_start`` right after a      |          | the first has been taken, so |                              |
+|        | costed candidate) went ahead of |          | at most ``LANES - 1``        |                              |
+|        | a result of another lane, which |          | results go ahead of any      |                              |
+|        | could then exceed 12 cycles.    |          | result.                      |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-8   | A first beat arrives before the | medium   | Defined as built. The        | writer unit bench, truncated |
+|        | current packet is complete, and |          | current candidate is         | packets. The case with no    |
+|        | no descriptor without levels is |          | completed with zeros and     | descriptor queued is not     |
+|        | queued. The outcome was not     |          | flagged ``malformed``, and   | directed.                    |
+|        | defined.                        |          | the new first beat waits for |                              |
+|        |                                 |          | a descriptor, then starts    |                              |
+|        |                                 |          | its packet or is discarded   |                              |
+|        |                                 |          | on a tag mismatch.           |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-9   | Software rewrites INIT while    | low      | The update procedure is      | ``sources``, ``init_in_use`` |
+|        | candidates bound to the init    |          | specified: clear             | while an init candidate      |
+|        | set still load it, and a        |          | ``init_valid``, wait until   | waits                        |
+|        | candidate starts from a mixture |          | ``init_in_use`` reads 0,     |                              |
+|        | of old and new values.          |          | write INIT, set              |                              |
+|        |                                 |          | ``init_valid``.              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-10  | An AHB transfer through the     | low      | It ends with OKAY when the   | ``resets``, a register read  |
+|        | bridge is pending when a core   |          | core answered before the     | in the bridge at the core    |
+|        | reset is asserted. The          |          | reset, and with ERROR        | reset, with either response  |
+|        | specification said it ends with |          | otherwise.                   | accepted                     |
+|        | ERROR, but it can end with      |          |                              |                              |
+|        | OKAY.                           |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-11  | A result shown in the cycle in  | low      | Listed as the one exception  | not exercised, because the   |
+|        | which the core reset is         |          | to that rule.                | testbench drops              |
+|        | asserted may be taken at that   |          |                              | ``res_ready`` with           |
+|        | edge, against the rule that no  |          |                              | ``rst_core_n``               |
+|        | candidate accepted before the   |          |                              |                              |
+|        | reset returns a result.         |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-12  | The chain rows of the           | low      | The chain rows are stated as | no run measures chain        |
+|        | throughput table leave out the  |          | lower bounds, with a bound   | throughput                   |
+|        | cycles in which ``desc_ready``  |          | of 86 cycles a candidate for |                              |
+|        | is held. A descriptor that      |          | interleaved chains that      |                              |
+|        | re-allocates the slot it reads  |          | re-allocate the slot they    |                              |
+|        | holds it until its load is      |          | read.                        |                              |
+|        | done.                           |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-13  | The pin pitches, the scan chain | low      | Taken from the latest        | floorplan check in CI,       |
+|        | length and the utilization were |          | placement (die 308.88 um x   | except the scan chains,      |
+|        | figures of the plan or of an    |          | 154.44 um, 62.88% at         | which are not stitched yet   |
+|        | earlier placement.              |          | floorplan) and from the      |                              |
+|        |                                 |          | netlist (chains of about     |                              |
+|        |                                 |          | 1,240 flops).                |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-14  | The outcome was not stated for  | low      | It is captured, and its data | no directed case             |
+|        | an AHB transfer offered while   |          | phase waits with             |                              |
+|        | ``rst_fab_n`` is low.           |          | ``ahb_hreadyout`` low until  |                              |
+|        |                                 |          | the slave is out of reset.   |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-15  | The outcome was not stated for  | low      | As built, the descriptor     | no directed case             |
+|        | a descriptor accepted in the    |          | returns ``no_start`` with    |                              |
+|        | cycle in which the 15th beat of |          | generation 0.                |                              |
+|        | the first snapshot after a core |          |                              |                              |
+|        | reset is accepted.              |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| RR-16  | Repeated tags among candidates  | low      | Tags must be unique among    | ``latency``, with the RTL    |
+|        | in flight, and the exact edges  |          | the candidates in the block, | assertion, for the count.    |
+|        | of the latency count, were not  |          | since results are matched by | Repeated tags are not        |
+|        | stated.                         |          | tag. The latency runs from   | checked.                     |
+|        |                                 |          | the edge that issues the     |                              |
+|        |                                 |          | SRAM read of the last        |                              |
+|        |                                 |          | coefficient to the edge      |                              |
+|        |                                 |          | after which ``res_data``     |                              |
+|        |                                 |          | holds the result.            |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 
 The reviewers also recomputed the throughput of dense 16x16 candidates as

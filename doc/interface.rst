@@ -148,10 +148,12 @@ the beat at bits [16j + 15 : 16j], so a packet has W x H / 8 beats.
 beat 0 carries the tag of the candidate. ``lvl_tag`` is ignored on other
 beats.
 
-Packets are paired with descriptors in order. While a first beat is
-expected, ``lvl_ready`` is high only when a descriptor without levels is
-queued and a lane buffer is free, and the packet belongs to the oldest such
-descriptor. A 4x4 descriptor also takes its packet of two beats. The framing rules are listed below.
+Packets are paired with descriptors in order. The level stream has one
+input register, and ``lvl_ready`` is high while it is free. A first beat is
+taken into that register and waits there, with ``lvl_ready`` low, until a
+descriptor without levels is queued and a lane buffer is free. The packet
+then belongs to the oldest such descriptor. A 4x4 descriptor also takes its
+packet of two beats. The framing rules are listed below.
 
 * A packet whose ``lvl_tag`` differs from the tag of that descriptor is
   consumed up to the next first beat and discarded, and
@@ -161,8 +163,16 @@ descriptor. A 4x4 descriptor also takes its packet of two beats. The framing rul
   is dropped, and ``lvl_framing_error`` is set.
 * A first beat that arrives before the current packet is complete sets
   ``lvl_framing_error``. The current candidate is completed with its
-  missing levels taken as zero and is flagged ``malformed``, and the new
-  packet starts at that beat.
+  missing levels taken as zero and is flagged ``malformed``. The new first
+  beat stays in the input register and is then treated as any first beat.
+  It waits for a descriptor without levels if none is queued, starts its
+  packet when its tag matches that descriptor, and is otherwise discarded
+  with the rest of its packet.
+
+The tag of a candidate must be unique among the candidates in the block,
+from the acceptance of its descriptor until its result is taken, because
+results leave out of order and are matched to descriptors by tag. The block
+does not check this.
 
 --------------
 4  Snapshots
@@ -234,6 +244,12 @@ acceptance because the lanes work on candidates of different sizes. Results
 that complete in the same cycle leave in rotating lane order. The receiver
 must match results to descriptors by tag.
 
+Each lane holds up to two finished results. Only the older of the two takes
+part in the order of completion, and the second joins it when the first has
+been taken. A result that has joined the order therefore waits behind at
+most ``LANES - 1`` others, which keeps the latency within the limit given
+in the Blackcap-RE Specification, section 3.3.
+
 ----------------
 6  Start sets
 ----------------
@@ -264,9 +280,16 @@ The binding for each start source is given below.
 | 3              | none (``no_start``)                                                        |
 +----------------+----------------------------------------------------------------------------+
 
+The slot lookup of ``start_src`` 2 uses the slot table as it stood before
+the allocation of the descriptor itself, so a descriptor never starts from
+its own end set. When it names its own tag, it finds an older slot that
+holds that tag, or gets ``tag_miss``.
+
 A candidate bound to a slot that is allocated but not yet stored waits until
-it is stored. A candidate bound to a slot stored as not ok returns
-``no_start``.
+it is stored. It holds no transfer bus while it waits, because a lane is
+granted its start-set job only when the source of its load is ready (a
+stored slot, or a committed buffer whose 15 words are written). A candidate
+bound to a slot stored as not ok returns ``no_start``.
 
 6.2  Committed generations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,6 +304,18 @@ s or earlier to the previous ones. A lane load from the new buffer waits
 until the last beat is written into it. The generation is 0 after a core
 reset and 1 after the first snapshot. A buffer is released by a candidate
 when the load of that candidate completes.
+
+The descriptor accepted in cycle s binds in cycle s + 1, the last cycle in
+which the old buffer is current. That buffer is not offered to a snapshot
+through ``snap_ready`` until the cycle after, so the reader of that
+descriptor is counted before a new snapshot can claim it. This holds as
+well for a ``start_src`` 2 descriptor that misses its tag and falls back to
+the committed set.
+
+After a core reset no committed buffer is valid. A descriptor accepted in
+the cycle in which the first snapshot's 15th beat is accepted is therefore
+bound to no committed set. It returns ``no_start`` with generation 0, and
+with ``tag_miss`` if it named an end set that no slot holds.
 
 6.3  End-set slots
 ~~~~~~~~~~~~~~~~~~
@@ -301,7 +336,9 @@ is also held low while a descriptor that re-allocated the slot it reads
 has not yet loaded the old contents, so that no later descriptor can bind
 to the new tag of that slot before the old contents are gone. A descriptor
 whose start set is the slot that its own ``keep_end_set`` takes starts
-from the old contents of that slot.
+from the old contents of that slot (section 6.1). Its load of those
+contents is granted without waiting for the slot to be stored again, since
+the new end set is its own.
 
 A chain of candidates is formed by setting ``keep_end_set`` on each
 candidate and naming its tag in ``start_tag`` of the next. A candidate
@@ -353,6 +390,17 @@ All registers other than CORE_RST are in ``clk_core`` and are reached
 through the bridge. CTRL, STATUS and INIT are cleared by a core reset and
 kept through a fabric reset.
 
+The init set is changed in four steps, so that no candidate starts from a
+mixture of old and new values:
+
+1. Write 0 to ``CTRL.init_valid``.
+2. Read STATUS until ``init_in_use`` is 0.
+3. Write the INIT words.
+4. Write 1 to ``CTRL.init_valid``.
+
+Descriptors with ``start_src`` 0 that are bound between steps 1 and 4
+return ``no_start``.
+
 The AHB-Lite responses are listed below (AMBA 3 AHB-Lite Protocol
 Specification, slave transfer responses).
 
@@ -379,8 +427,10 @@ the logic behind it is in reset.
 A core reset alone clears the lanes, the queue, the start sets, the slots
 and the register bank, as the Blackcap-RE Specification, section 4.2
 states. Candidates accepted before it return no result, and a result not
-yet taken is lost. A fabric reset alone clears the AHB slave and the fabric
-half of the bridge, and the core streams go on unaffected.
+yet taken is lost. The one exception is the result shown on ``res_data``
+in the cycle in which ``rst_core_n`` is asserted, which the receiver may
+take at the next edge. A fabric reset alone clears the AHB slave and the
+fabric half of the bridge, and the core streams go on unaffected.
 
 The behaviour of each port around a reset is given below. An edge is a
 rising edge of the clock of the port, counted from the release of the reset
@@ -417,20 +467,27 @@ pin.
 |                   |                                    | for ``start_src`` 2, unless CTRL   |
 |                   |                                    | has been written since             |
 +-------------------+------------------------------------+------------------------------------+
-| AHB-Lite (core    | transfers through the bridge, and  | a transfer through the bridge      |
-| reset)            | one pending at the assertion, end  | whose address phase is sampled     |
-|                   | with ERROR, and CORE_RST answers   | before the tenth ``clk_fab`` edge  |
-|                   | OKAY                               | after ``rst_core_n`` rises may end |
-|                   |                                    | with ERROR, and from the tenth     |
-|                   |                                    | edge on it completes. CORE_RST     |
-|                   |                                    | reads 1, and INIT and CTRL read 0  |
+| AHB-Lite (core    | transfers through the bridge end   | a transfer through the bridge      |
+| reset)            | with ERROR, and CORE_RST answers   | whose address phase is sampled     |
+|                   | OKAY. A transfer pending at the    | before the tenth ``clk_fab`` edge  |
+|                   | assertion ends with OKAY if the    | after ``rst_core_n`` rises may end |
+|                   | core answered it before the reset, | with ERROR, and from the tenth     |
+|                   | and with ERROR otherwise. Either   | edge on it completes. CORE_RST     |
+|                   | way the reset clears what a write  | reads 1, and INIT and CTRL read 0  |
+|                   | changed                            |                                    |
 +-------------------+------------------------------------+------------------------------------+
 | AHB-Lite (fabric  | the bus must hold ``ahb_hready``   | an address phase in the first      |
-| reset)            | high. ``ahb_hreadyout`` is known   | cycle is captured, its data phase  |
-|                   | from the first ``clk_fab`` edge in | is held with ``ahb_hreadyout`` low |
-|                   | reset and is high while no         | until it completes, and CORE_RST   |
-|                   | transfer is offered, and           | reads 1                            |
-|                   | ``ahb_hresp`` is low               |                                    |
+| reset)            | high until a transfer is offered.  | cycle is captured, its data phase  |
+|                   | ``ahb_hreadyout`` is known from    | is held with ``ahb_hreadyout`` low |
+|                   | the first ``clk_fab`` edge in      | until it completes, and CORE_RST   |
+|                   | reset and is high while no         | reads 1                            |
+|                   | transfer is offered, and           |                                    |
+|                   | ``ahb_hresp`` is low. A transfer   |                                    |
+|                   | offered during the reset is        |                                    |
+|                   | captured, and its data phase holds |                                    |
+|                   | ``ahb_hreadyout`` low until the    |                                    |
+|                   | slave is out of reset. It then     |                                    |
+|                   | completes as usual                 |                                    |
 +-------------------+------------------------------------+------------------------------------+
 | core streams      | unaffected                         | unaffected                         |
 | (fabric reset)    |                                    |                                    |
@@ -465,7 +522,8 @@ listed below. Where the order is free, no result depends on it.
 +----------------------------+----------------------------------------------------------------+
 | 15th snapshot beat         | the descriptor is bound to the previous committed buffer and   |
 | accepted in the cycle a    | generation, and descriptors accepted from the next cycle on    |
-| descriptor is accepted     | get the new ones                                               |
+| descriptor is accepted     | get the new ones. After a core reset there is no previous      |
+|                            | buffer (section 6.2)                                           |
 +----------------------------+----------------------------------------------------------------+
 | lane load from a committed | the load waits until the beat is written                       |
 | buffer whose 15th beat is  |                                                                |
@@ -473,7 +531,9 @@ listed below. Where the order is free, no result depends on it.
 | written                    |                                                                |
 +----------------------------+----------------------------------------------------------------+
 | snapshot and a bound       | a snapshot writes neither the current buffer nor a bound one,  |
-| committed buffer           | and ``snap_ready`` is low while no buffer is free              |
+| committed buffer           | and ``snap_ready`` is low while no buffer is free. A buffer    |
+|                            | that has just stopped being current is offered one cycle later |
+|                            | (section 6.2)                                                  |
 +----------------------------+----------------------------------------------------------------+
 | store and load of one      | the store runs first as a job of 15 steps, and the load        |
 | lane, both on the end-set  | follows as a second job of 15 steps                            |
@@ -482,18 +542,22 @@ listed below. Where the order is free, no result depends on it.
 | store and load of a lane   | one job of 15 steps, in which each step stores the head word   |
 | on different SRAMs         | of the lane and loads the tail word                            |
 +----------------------------+----------------------------------------------------------------+
-| jobs of several lanes on   | one lane at a time, and the order among waiting lanes is free  |
-| the transfer buses         |                                                                |
+| jobs of several lanes on   | one lane at a time. Lanes whose load source is ready are       |
+| the transfer buses         | granted round robin, starting from the lane after the last one |
+|                            | served                                                         |
 +----------------------------+----------------------------------------------------------------+
-| load from a slot that is   | the load waits until the slot is stored                        |
-| allocated but not stored   |                                                                |
+| load from a slot that is   | the load waits until the slot is stored, and holds no bus      |
+| allocated but not stored   | while it waits                                                 |
 +----------------------------+----------------------------------------------------------------+
 | allocation of a slot that  | ``desc_ready`` stays low until the slot is free                |
 | is still in use            |                                                                |
 +----------------------------+----------------------------------------------------------------+
-| descriptor naming the slot | it starts from the old contents of the slot                    |
-| that its own               |                                                                |
+| descriptor naming the slot | it starts from the old contents of the slot, and its load does |
+| that its own               | not wait for the slot to be stored again                       |
 | ``keep_end_set`` takes     |                                                                |
++----------------------------+----------------------------------------------------------------+
+| descriptor naming its own  | the slot lookup does not see its own allocation, so it binds   |
+| tag                        | to an older slot with that tag or gets ``tag_miss``            |
 +----------------------------+----------------------------------------------------------------+
 | several slots holding the  | the most recently allocated slot is used                       |
 | named tag                  |                                                                |
@@ -502,12 +566,12 @@ listed below. Where the order is free, no result depends on it.
 | one lane buffer            |                                                                |
 +----------------------------+----------------------------------------------------------------+
 | lanes finishing in the     | results leave in rotating lane order, each at most 3 cycles    |
-| same cycle, result port    | later with ``res_ready`` high                                  |
+| same cycle, result port    | later with ``res_ready`` high. The second result of a lane     |
+|                            | joins the order when its first has been taken                  |
 +----------------------------+----------------------------------------------------------------+
 | INIT written while a       | the write takes effect at once, and the candidate takes each   |
 | candidate loads the init   | word as its load reads it, so the set can mix old and new      |
-| set                        | words. Software avoids this by writing INIT only while         |
-|                            | ``init_in_use`` is 0.                                          |
+| set                        | words. The procedure of section 7 avoids this                  |
 +----------------------------+----------------------------------------------------------------+
 | CTRL written near the      | the descriptor is bound with the value of ``init_valid`` in    |
 | acceptance of a descriptor | the cycle after its acceptance                                 |
@@ -517,14 +581,18 @@ listed below. Where the order is free, no result depends on it.
 | sets the bit               |                                                                |
 +----------------------------+----------------------------------------------------------------+
 | first beat of a new packet | the current candidate is completed with zeros and flagged      |
-| before the current one is  | ``malformed``, and the new packet starts                       |
-| complete                   |                                                                |
+| before the current one is  | ``malformed``, and the new first beat waits for a descriptor   |
+| complete                   | and pairs as section 3 states                                  |
 +----------------------------+----------------------------------------------------------------+
 | level packet with a tag    | the packet is discarded, and the descriptor keeps waiting      |
 | that does not match        |                                                                |
 +----------------------------+----------------------------------------------------------------+
-| core reset in mid-traffic  | as section 8 states, and no candidate accepted before it       |
-|                            | returns a result                                               |
+| two candidates with one    | not allowed (section 3). The block does not check it, and the  |
+| tag in the block           | two results cannot be told apart                               |
++----------------------------+----------------------------------------------------------------+
+| core reset in mid-traffic  | as section 8 states. No candidate accepted before it returns a |
+|                            | result, except one shown on ``res_data`` in the cycle of the   |
+|                            | assertion                                                      |
 +----------------------------+----------------------------------------------------------------+
 | fabric reset in            | as section 8 states, and the core streams are unaffected       |
 | mid-traffic                |                                                                |

@@ -23,9 +23,10 @@ The block is one flat hard macro on ASAP7 with the top module
 ``blackcap_re``. The core clock ``clk_core`` runs at 1.41 GHz (709 ps) and
 the fabric clock ``clk_fab`` at 400 MHz. Four identical lanes
 (``LANES = 4``) work side by side, each on a separate candidate, at one
-coefficient position per cycle. The plan estimated about 84,000 placed
-cells, and the first full synthesis gave about 130,000 cells with ten SRAM
-macros (section 7).
+coefficient position per cycle. The block has ten SRAM macros. The plan
+estimated about 84,000 placed cells, the first full synthesis gave 130,341
+cells, and the present RTL synthesizes to 117,422 cells, which is above the
+specification's ceiling (section 7).
 
 The ports, the descriptor, level, result and snapshot layouts, the register
 map and the behaviour at the ports are given in the Blackcap-RE Interface
@@ -469,11 +470,21 @@ written and one to drain its readers. The buffer becomes current when the
 before they are written, so a lane load from that buffer waits until its
 last word is in the SRAM.
 
+``snap_ready`` is a register, so the choice of a free buffer is made one
+cycle ahead. The buffer that the 15th beat replaces is still current in
+the cycle in which the descriptor accepted with that beat binds, and is
+counted as busy through that cycle. Its new reader is therefore counted
+before ``snap_ready`` can offer the buffer to the next snapshot.
+
 The end-set SRAM holds four slots at words 16s to 16s + 14 (s = 0 to 3).
 Slots belong to no lane. Each slot has a tag, an allocated bit, a stored
 bit, an ok bit and a reader count, and slots are allocated round robin in
-order of acceptance to descriptors that set ``keep_end_set``. A load from a
-slot waits until the slot is stored.
+order of acceptance to descriptors that set ``keep_end_set``. The bind
+looks up ``start_tag`` in the table as it was before the allocation of the
+same descriptor. A load from a slot waits until the slot is stored, with
+one exception. A descriptor that re-allocates the slot it reads marks the
+slot (``slot_old_reader``), and its load of the old contents is granted at
+once, because the next store of that slot is its own.
 
 A lane stores its end set as soon as the result of its candidate enters the
 result register of the lane. That register has one more entry behind it,
@@ -482,6 +493,10 @@ The lane starts no new walk until the store has taken all 15 words,
 because a walk would change the states under the store. When the next
 candidate names the end set that the same lane stored last and the lane
 has loaded nothing since, the lane keeps its flops and loads nothing.
+``snap_mgr`` records for each slot the lane that stored it
+(``slot_stored_by_lane``) and clears the record when the slot is allocated
+again. A lane keeps its flops only while the record of the bound slot names
+that lane, so a slot that was re-stored in between is always loaded.
 
 3.2.1  Set transfer
 ^^^^^^^^^^^^^^^^^^^
@@ -504,7 +519,12 @@ After 15 steps every column has made one full turn.
 The 256-bit load bus thus reaches only the ten contexts of the tail in
 each lane, not all 145, and the store side has no word multiplexer,
 because the head is wired straight to ``snap_mgr``. One lane at a time
-owns the buses. ``snap_mgr`` drives a step enable for each lane
+owns the buses. ``snap_mgr`` grants them round robin, starting from the
+lane after the last one served, and only to a lane whose load source is
+ready (a stored slot, or a committed buffer with all 15 words written). A
+waiting load therefore never holds the buses against the store that it
+waits for, and a lane whose source is ready waits for at most one job of
+each other lane. ``snap_mgr`` drives a step enable for each lane
 (``xfer_step``) and one shared load flag (``xfer_load``), both from
 registers. A job with a load and a store on different SRAMs makes its 15
 steps once, storing the head and loading the tail in each. When both use
@@ -555,13 +575,18 @@ written from the loop register one cycle later, so the fanout of the array
 stays outside the loop. The read two positions ahead is corrected by bypass
 from the two updates still in flight.
 
-A result reaches ``res_data`` 9 cycles after the SRAM read of the last
-coefficient of its candidate. Lanes that finish in the same cycle take the
-result port in rotating order, so a result can wait ``LANES - 1`` more
-cycles. The latency is therefore at most 12 cycles with ``LANES = 4``, with
-``res_ready`` held high, which is the limit of the specification. An
-assertion in the RTL checks this bound. The only stalls of a lane are the
-start-set job and a full result register.
+The latency is counted in ``clk_core`` edges, from the rising edge at which
+the SRAM read of the last coefficient of a candidate is issued (the edge
+that ends cycle 0) to the rising edge after which ``res_data`` holds the
+result. It is 9 cycles when no other result waits. Lanes that finish in
+the same cycle take the result port in rotating order, so a result can wait
+``LANES - 1`` more cycles. Each lane has two result entries, but only the
+older one of each lane takes part in the order, and the second joins it
+when the first has been taken. No more than ``LANES - 1`` results can
+therefore go ahead of a result. The latency is at most 12 cycles with
+``LANES = 4`` and ``res_ready`` held high, which is the limit of the
+specification. An assertion in the RTL checks both figures. The only stalls
+of a lane are the start-set job and a full result register.
 
 3.4  Memories
 ~~~~~~~~~~~~~
@@ -611,16 +636,16 @@ measured, by the testbench run ``workload``, which sends 48 dense 16x16
 candidates with committed starts and prints ``FIGURE cycles_per_16x16``
 from the spacing of results 8 to 40, rounded up. It prints 72.
 
-==============================================  =====================  ==========  =============
-Start source of each candidate                  Jobs                   Per lane    Per candidate
-==============================================  =====================  ==========  =============
-committed set, no snapshot traffic              one of 15 steps        288         72
-init set                                        one of 15 steps        288         72
-end set of another lane, no store pending       one of 15 steps        288         72
-committed set, with snapshot beats waiting      one of 15 steps        up to 303   up to 75.75
-end set kept in the flops of the lane           store, then keep       295         73.75
-end set of another lane, with a store pending   store, then load       309         77.25
-==============================================  =====================  ==========  =============
+==============================================  =====================  ============  ===============
+Start source of each candidate                  Jobs                   Per lane      Per candidate
+==============================================  =====================  ============  ===============
+committed set, no snapshot traffic              one of 15 steps        288           72
+init set                                        one of 15 steps        288           72
+committed set, with snapshot beats waiting      one of 15 steps        up to 303     up to 75.75
+end set of another lane, no store pending       one of 15 steps        at least 288  at least 72
+end set kept in the flops of the lane           store, then keep       at least 295  at least 73.75
+end set of another lane, with a store pending   store, then load       at least 309  at least 77.25
+==============================================  =====================  ============  ===============
 
 A store pending beside a committed or init load shares its job and costs
 nothing. A kept set follows a store job of 21 cycles with a keep job of 7
@@ -628,6 +653,18 @@ cycles, and a chain that starts from the end set of another lane follows
 the store job with a full load job, because its store and its load meet on
 the end-set SRAM. The goal is therefore measured on committed starts
 without snapshot traffic.
+
+The three end-set rows count the cycles of the lane and the buses only, and
+are lower bounds. They leave out the cycles in which ``desc_ready`` is held
+low (Blackcap-RE Interface Specification, section 2). A descriptor that
+re-allocates the slot it reads holds ``desc_ready`` low until its load has
+completed, so the next descriptor, and the writing of its packet, wait for
+that load. This happens on every descriptor when four chains are
+interleaved in one stream, each candidate naming the one four allocations
+earlier. The next dense 16x16 descriptor is then accepted no sooner than
+1 + 64 + 21 = 86 cycles after the previous one (the bind, the writer and
+the job), which is at least 86 cycles a candidate. No testbench run
+measures the end-set rows.
 
 Two shared resources bound the block as a whole. The writer needs
 W x H / 4 cycles a candidate, 64 cycles for a 16x16, which stays below 72.
@@ -708,8 +745,9 @@ further gate that stops its pipeline while it is idle.
 4.4  Test
 ~~~~~~~~~
 
-The design has full scan. There are 24 chains in ``clk_core`` of about
-1,000 flops each and one chain in ``clk_fab``, and no chain mixes clocks.
+The design has full scan. The 29,666 registers of the netlist form 24
+chains in ``clk_core`` of about 1,240 flops each and one chain in
+``clk_fab``, and no chain mixes clocks.
 Chains are inserted in layout, and the RTL ties ``scan_out`` to 0. In
 ``test_mode`` the reset pins pass straight through the reset synchronizers.
 The modes are listed below.
@@ -729,9 +767,10 @@ Capture is timed by the func constraints.
 
 The outline is a 2:1 rectangle, long east to west, sized for 63%
 utilization of cells, taps and macros over the core. It is sized from the
-synthesized netlist (section 7), and the first placement has a die of
-322.92 um by 161.46 um. The outline is fixed at RTL freeze. The regions follow the data flow, which runs
-from west to east in each lane, as sketched below (not to scale).
+synthesized netlist (section 7), and the latest placement has a die of
+308.88 um by 154.44 um. The outline is fixed at RTL freeze. The regions
+follow the data flow, which runs from west to east in each lane, as
+sketched below (not to scale).
 
 ::
 
@@ -785,18 +824,19 @@ The pins are placed by edge as the table below shows.
 +-------------+--------------------------------------------------+-------------+-------------+
 | Edge        | Ports                                            | Pins        | Pitch       |
 +=============+==================================================+=============+=============+
-| west        | ``lvl_*`` (with ``lvl_tag``), ``desc_*``         | 213         | 0.62 um     |
+| west        | ``lvl_*`` (with ``lvl_tag``), ``desc_*``         | 213         | 0.73 um     |
 +-------------+--------------------------------------------------+-------------+-------------+
-| east        | ``res_*``                                        | 66          | 2.0 um      |
+| east        | ``res_*``                                        | 66          | 2.34 um     |
 +-------------+--------------------------------------------------+-------------+-------------+
-| north       | ``snap_*``                                       | 259         | 1.02 um     |
+| north       | ``snap_*``                                       | 259         | 1.19 um     |
 +-------------+--------------------------------------------------+-------------+-------------+
-| south       | ``ahb_*``, ``clk_fab``, ``rst_core_n``,          | 150         | 1.77 um     |
+| south       | ``ahb_*``, ``clk_fab``, ``rst_core_n``,          | 150         | 2.06 um     |
 |             | ``rst_fab_n``, ``test_mode``, ``scan_*``, and    |             |             |
 |             | ``clk_core`` at the south-west corner            |             |             |
 +-------------+--------------------------------------------------+-------------+-------------+
 
-The pitch is the edge length divided by the pin count. Signals route on M1
+The pitch is the length of the die edge (308.88 um or 154.44 um) divided
+by the pin count. Signals route on M1
 to M7, and M8 and M9 carry power.
 
 ---------------
@@ -816,9 +856,9 @@ keep to a separate share.
 ------------------------------
 
 **Cell count.** The plan estimated about 84,000 placed cells at
-``LANES = 4``. The first full synthesis at ``LANES = 4`` gave about 130,000
-cells, about 31,600 of them registers, and 28,300 um² of area with the ten
-SRAMs included. The two are compared below, each named by what produced it.
+``LANES = 4``. The first full synthesis at ``LANES = 4`` gave 130,341
+cells, 31,568 of them registers, and 28,316 um² of area with the ten SRAMs
+included. The two are compared below, each named by what produced it.
 
 +------------------------------------+------------------+-------------------+
 | Part                               | Plan's estimate  | First synthesis   |
@@ -831,20 +871,39 @@ SRAMs included. The two are compared below, each named by what produced it.
 +------------------------------------+------------------+-------------------+
 | shared units                       | 12,000           | about 14,000      |
 +------------------------------------+------------------+-------------------+
-| block                              | 84,000           | about 130,000     |
+| block                              | 84,000           | 130,341           |
 +------------------------------------+------------------+-------------------+
-| registers in the block             | 24,000           | 31,600            |
+| registers in the block             | 24,000           | 31,568            |
 +------------------------------------+------------------+-------------------+
 
 The difference lies in the lanes. Each context has its own clock gate, each
 of the 3,480 state bits of a lane has a 2:1 multiplexer for the shift chain
 beside the write from the update loop, and the position path carries
 pipeline registers through the stages of section 3.3, all four times
-over. The count is above the cell ceiling of 112,000 synthesized cells in
-the sign-off configuration, which with the sign-off factor of 1.5 is twice
-the planned count. ``LANES`` stays at 4 all the same, because it is the
+over.
+
+The lanes have been cut since then. The last cut stores alternate context
+words inverted, which removes the inverters behind the state flops, and
+took the flat netlist from 124,429 to 117,422 cells. The block totals are
+listed below.
+
+=========================================  ============
+Source                                     Cells
+=========================================  ============
+plan's estimate                            84,000
+first synthesis                            130,341
+synthesis before the inverted words        124,429
+synthesis of the present RTL, flat         117,422
+ceiling of the specification               112,000
+=========================================  ============
+
+The present count is 5,422 cells (4.8%) above the specification's ceiling.
+The sign-off machine fits about 110,000 synthesized cells in one level on
+ASAP7, so a sign-off run of the whole block may not fit in its memory.
+This is an open item. ``LANES`` stays at 4 all the same, because it is the
 only value that meets both the 12-cycle latency and the 72-cycle
-throughput (section 3.6).
+throughput (section 3.6). With ``LANES = 3`` a dense 16x16 candidate would
+take 96 cycles.
 
 The plan's estimate was made up as the table below shows.
 
@@ -881,24 +940,27 @@ other cells at 0.08 um², 13,440 um² of cells. The eight ``fakeram_256x64``
 the plan's core was (13,440 + 8,730) / 0.63 = 35,190 um², or 265.3 um by
 132.6 um.
 
-The outline as built is sized by the floorplan script from the synthesized
-netlist. The areas that it counts are listed below.
+The floorplan script sizes the outline from the netlist that it is given,
+so the outline follows the RTL until it is fixed at RTL freeze. The latest
+placement was sized from a netlist of 123,151 cells, before the inverted
+words. The areas that the script counted are listed below.
 
 =================================================  =============
 Item                                               Area
 =================================================  =============
-standard cells of the netlist                      20,134 um²
-allowance for the larger scan flops                2,400 um²
-allowance for taps                                 234 um²
+standard cells of the netlist                      17,686 um²
+allowance for the larger scan flops                2,162 um²
+allowance for taps                                 223 um²
 SRAMs                                              8,730 um²
-total                                              31,498 um²
-core at 63%                                        49,997 um²
+total                                              28,802 um²
+core at 63%                                        45,717 um²
 =================================================  =============
 
-In whole rows and sites the core is 318.60 um by 157.14 um, and with a
-margin of 2.16 um on each side the die is 322.92 um by 161.46 um. The
-utilization as built is 62.8%. A column of three level SRAMs is 126 um
-tall, which leaves 31 um of the core height.
+In whole rows and sites the core is 304.56 um by 150.12 um (556 rows of
+5,640 sites), and with a margin of 2.16 um on each side the die is
+308.88 um by 154.44 um. The utilization at floorplan is 62.88%, counted
+with the taps as placed. A column of three level SRAMs is 126 um tall,
+which leaves 24 um of the core height.
 
 **Port budgets.** The margin inside the block is the period less the
 external delay and the setup uncertainty. It is listed below for each
@@ -924,7 +986,7 @@ that wrote every word directly would reach 145 x 24 x 4 / 256 = 54 flops a
 bit on average.
 
 **Clock reach.** The farthest registers sit at the north-east of the lanes,
-about 323 + 161 = 484 um from the clock pin along the routing directions.
+about 309 + 154 = 463 um from the clock pin along the routing directions.
 The trunk and tree must cover that distance within 380 ps.
 
 **Latency and throughput.** The latency is 9 cycles nominal and
