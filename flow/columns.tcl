@@ -6,31 +6,40 @@ source [file dirname [info script]]/setup.tcl
 load_stage
 
 set row_height 0.27
-set site_width 0.054
 
 # ----------------------------------------------------------------------
 # Flops by lane, group, column and bit
 # ----------------------------------------------------------------------
 
+# A member pattern captures the lane, the column and the bit, or only the
+# lane and the column for a one-bit register. Its offset places the bits
+# within the column, so that registers of one adder stack in carry order.
 set columns [dict create]
+set heights [dict create]
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isSequential]} {
         continue
     }
     set name [plain_name $inst]
     foreach group $::env(COLUMN_GROUPS) {
-        lassign $group label pattern width
-        set matches [regexp -inline $pattern $name]
-        if {[llength $matches] == 4} {
+        lassign $group label height
+        dict set heights $label $height
+        foreach member [lrange $group 2 end] {
+            lassign $member pattern offset
+            set matches [regexp -inline $pattern $name]
+            if {[llength $matches] == 0} {
+                continue
+            }
             lassign $matches -> lane key bit
-        } elseif {[llength $matches] == 3} {
-            lassign $matches -> lane index
-            set key [expr {$index / $width}]
-            set bit [expr {$index % $width}]
-        } else {
-            continue
+            if {$bit eq ""} {
+                set bit 0
+            }
+            set bit [expr {$bit + $offset}]
+            if {$bit >= $height} {
+                error "$name lands on bit $bit of a $height-bit $label column"
+            }
+            dict set columns $lane $label $key $bit $inst
         }
-        dict set columns $lane $label $key $bit $inst
     }
 }
 
@@ -49,6 +58,8 @@ set band_lx [microns [$core xMin]]
 set band_ux [microns [$core xMax]]
 set band_ly [microns [$core yMin]]
 set band_uy [microns [$core yMax]]
+set snap_lx $band_ux
+set snap_ux $band_lx
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     set box [$inst getBBox]
@@ -56,6 +67,8 @@ foreach inst [[block] getInsts] {
         set band_lx [expr {max($band_lx, [microns [$box xMax]] + $::env(MACRO_ROWS_HALO_X))}]
     } elseif {$master eq $::env(SNAP_RAM_MASTER)} {
         set band_uy [expr {min($band_uy, [microns [$box yMin]] - $::env(MACRO_ROWS_HALO_Y))}]
+        set snap_lx [expr {min($snap_lx, [microns [$box xMin]])}]
+        set snap_ux [expr {max($snap_ux, [microns [$box xMax]])}]
     }
 }
 set band_h [expr {($band_uy - $band_ly) / $::env(LANES)}]
@@ -125,16 +138,11 @@ proc snap_to_site {um} {
 # ----------------------------------------------------------------------
 
 # Places one column of the given height in bits from its lowest row y0,
-# bit 0 at the bottom, at the first free x from x0, and returns the x
-# where the next may start. A bit that synthesis removed leaves its site
+# bit 0 at the bottom, at x. A bit that synthesis removed leaves its site
 # empty. The flops are fixed and kept from repair, because a larger size
 # would no longer fit the column pitch.
-proc place_column {bits height x0 y0 width} {
+proc place_column {bits height x y0} {
     global sites taken holes
-    set x $x0
-    while {![column_fits $x $width $y0 $height]} {
-        incr x [dbu 0.054]
-    }
     for {set bit 0} {$bit < $height} {incr bit} {
         if {![dict exists $bits $bit]} {
             incr holes
@@ -147,10 +155,9 @@ proc place_column {bits height x0 y0 width} {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         $inst setDoNotTouch 1
-        dict lappend taken $y [list $x [expr {$x + $width}]]
+        dict lappend taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
         lappend sites [format "%s %.3f %.3f %s" [$inst getName] [microns $x] [microns $y] $orient]
     }
-    return [expr {$x + [dbu $::env(COLUMN_PITCH)]}]
 }
 
 proc column_width {bits} {
@@ -161,53 +168,129 @@ proc column_width {bits} {
     return $width
 }
 
+# First x from x0 at which every column of a stack fits; a stack is a list
+# of {bits height y0} that share one x
+proc stack_x {x0 stack} {
+    set x $x0
+    set limit [[[block] getCoreArea] xMax]
+    while 1 {
+        if {$x > $limit} {
+            error "no room for a column stack east of [microns $x0] um"
+        }
+        set fits 1
+        foreach column $stack {
+            lassign $column bits height y0
+            if {![column_fits $x [column_width $bits] $y0 $height]} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits} {
+            return $x
+        }
+        incr x [dbu 0.054]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Context block layout
+# ----------------------------------------------------------------------
+
+# A word of the set is a run of ten neighbouring columns, slot 0 in the
+# west. Context c takes context c + 10 on every transfer step, so the words
+# form a loop, which starts and ends under the snapshot channel. Words 0 up
+# run west on the lower tier, turn up at the west end and come back east on
+# the upper tier, go on east past the middle, and turn down at the east end
+# to run west on the lower tier to the last word, beside word 0. Every step
+# then crosses one word or one tier, the head and tail words lie under the
+# load and store buses, and each array keeps its contexts in one patch.
+# Ordering by slot would put c and c + 10 side by side, but it spreads every
+# array over the block, and the read multiplexers then need far more tracks
+# than the chain saves.
+#
+# Returns {tier offset}, the offset of the word's slot 0 from the middle in
+# columns.
+proc word_site {word words size} {
+    set reach [expr {($words + 3) / 4}]
+    set east_upper [expr {($words - 2 * $reach) / 2}]
+    if {$word < $reach} {
+        return [list 0 [expr {-($word + 1) * $size}]]
+    }
+    if {$word < 2 * $reach} {
+        return [list 1 [expr {-(2 * $reach - $word) * $size}]]
+    }
+    if {$word < 2 * $reach + $east_upper} {
+        return [list 1 [expr {($word - 2 * $reach) * $size}]]
+    }
+    return [list 0 [expr {($words - 1 - $word) * $size}]]
+}
+
 set sites {}
 set holes 0
-set tiers $::env(COLUMN_TIERS)
+set tiers 2
 set pitch $::env(COLUMN_PITCH)
-set first_group [lindex $::env(COLUMN_GROUPS) 0 0]
+set word_size $::env(COLUMN_WORD)
+set context_bits [dict get $heights context]
+
+# The middle of the block stands under the channel between the snapshot
+# SRAMs, where the load and store buses come down.
+set middle_x [expr {($snap_lx + $snap_ux) / 2}]
 
 for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
-    if {![dict exists $columns $lane]} {
-        error "no columns in lane $lane"
+    if {![dict exists $columns $lane context]} {
+        error "no context columns in lane $lane"
     }
     set groups [dict get $columns $lane]
     set lane_ly [expr {$band_ly + $lane * $band_h}]
 
-    # Context columns in tiers, the block centred in the band
-    set keys [lsort -integer [dict keys [dict get $groups $first_group]]]
-    set per_tier [expr {([llength $keys] + $tiers - 1) / $tiers}]
-    set bits [lindex $::env(COLUMN_GROUPS) 0 2]
-    set gap  [expr {($band_h - $tiers * $bits * $row_height) / ($tiers + 1)}]
+    # Tiers spread evenly over the band height
+    set gap [expr {($band_h - $tiers * $context_bits * $row_height) / ($tiers + 1)}]
     if {$gap < 2 * $row_height} {
-        error "lane band of [format %.2f $band_h] um has no room for $tiers tiers of $bits rows"
+        error "lane band of [format %.2f $band_h] um has no room for $tiers tiers of $context_bits rows"
     }
-    set block_w [expr {$per_tier * $pitch}]
-    set block_x [expr {($band_lx + $band_ux) / 2 - $block_w / 2}]
-
-    set end_x 0
+    set tier_y {}
     for {set tier 0} {$tier < $tiers} {incr tier} {
-        set y0 [snap_to_row [expr {$lane_ly + $gap * ($tier + 1) + $tier * $bits * $row_height}]]
-        set x [snap_to_site $block_x]
-        foreach key [lrange $keys [expr {$tier * $per_tier}] [expr {($tier + 1) * $per_tier - 1}]] {
-            set column [dict get $groups $first_group $key]
-            set x [place_column $column $bits $x $y0 [column_width $column]]
-        }
-        set end_x [expr {max($end_x, $x)}]
+        lappend tier_y [snap_to_row [expr {$lane_ly + $gap * ($tier + 1) + $tier * $context_bits * $row_height}]]
     }
 
-    # Other groups east of the context block, each column centred in the band
-    set x $end_x
+    # Stacks of columns by offset from the middle
+    set contexts [dict get $groups context]
+    set words [expr {[tcl::mathfunc::max {*}[dict keys $contexts]] / $word_size + 1}]
+    set stacks [dict create]
+    dict for {context bits} $contexts {
+        lassign [word_site [expr {$context / $word_size}] $words $word_size] tier offset
+        set offset [expr {$offset + $context % $word_size}]
+        dict lappend stacks $offset [list $bits $context_bits [lindex $tier_y $tier]]
+    }
+
+    # West to east; a tap in the way pushes the stack and all east of it
+    set offsets [lsort -integer [dict keys $stacks]]
+    set x [snap_to_site [expr {$middle_x + [lindex $offsets 0] * $pitch}]]
+    set previous [lindex $offsets 0]
+    foreach offset $offsets {
+        set nominal [snap_to_site [expr {$middle_x + $offset * $pitch}]]
+        set x [stack_x [expr {max($nominal, $x + ($offset - $previous) * [dbu $pitch])}] [dict get $stacks $offset]]
+        foreach column [dict get $stacks $offset] {
+            lassign $column bits height y0
+            place_column $bits $height $x $y0
+        }
+        set previous $offset
+    }
+    set x [expr {$x + [dbu $pitch]}]
+
+    # Accumulators east of the context block, each column centred in the band
     foreach group [lrange $::env(COLUMN_GROUPS) 1 end] {
         set label [lindex $group 0]
+        set height [dict get $heights $label]
         if {![dict exists $groups $label]} {
             error "no $label columns in lane $lane"
         }
         foreach key [lsort -dictionary [dict keys [dict get $groups $label]]] {
-            set column [dict get $groups $label $key]
-            set height [expr {[tcl::mathfunc::max {*}[dict keys $column]] + 1}]
+            set bits [dict get $groups $label $key]
             set y0 [snap_to_row [expr {$lane_ly + ($band_h - $height * $row_height) / 2}]]
-            set x [place_column $column $height $x $y0 [column_width $column]]
+            set x [stack_x $x [list [list $bits $height $y0]]]
+            place_column $bits $height $x $y0
+            set x [expr {$x + [dbu $pitch]}]
         }
     }
 

@@ -82,13 +82,18 @@ export PDN_M9_PITCH     = 21.6
 # Context and accumulator columns
 # ----------------------------------------------------------------------
 
-# Each group has a name, an instance pattern and the bits per column.
-# The pattern captures lane, column and bit, or lane and a flat bit index
-# that the bits per column divide. The first group is tiled; columns of
-# the others stand east of it, as tall as their highest bit.
-export COLUMN_GROUPS    = {context {lane[^0-9]{0,4}([0-9]+).*\.g_ctx\[([0-9]+)\]\.state_q\[([0-9]+)\]} 24} \
-                          {accumulator {lane[^0-9]{0,4}([0-9]+).*\.([A-Za-z0-9_]+)\.acc_q\[([0-9]+)\]} 40}
-export COLUMN_TIERS     = 2
+# Each group has a name, the height of its columns in bits and one or
+# more members: an instance pattern and the bit at which its bit 0 sits.
+# A pattern captures lane, column and bit, or lane and column for a single
+# flop. The first group is the context block; the cost accumulator stacks
+# its low half, the carry and its high half in the order of its adders.
+LANE_PART = lane[^0-9]{0,4}([0-9]+).*
+export COLUMN_GROUPS    = {context 24 {{$(LANE_PART)\.g_ctx\[([0-9]+)\]\.state_q\[([0-9]+)\]} 0}} \
+                          {cost 41 {{$(LANE_PART)\.(u_cost)\.acc_low_q\[([0-9]+)\]} 0} \
+                                   {{$(LANE_PART)\.(u_cost)\.carry_q\y} 24} \
+                                   {{$(LANE_PART)\.(u_cost)\.acc_high_q\[([0-9]+)\]} 25}} \
+                          {combiner 26 {{$(LANE_PART)\.(u_comb)\.acc_q\[([0-9]+)\]} 0}}
+export COLUMN_WORD      = 10
 export COLUMN_PITCH     = 1.62
 export COLUMN_REPORT    = columns.sites
 

@@ -50,7 +50,7 @@ $(eval $(call layout_stage,3_pins,2_scan,flow/pins.tcl, \
 $(eval $(call layout_stage,4_pdn,3_pins,flow/pdn.tcl, \
     PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH))
 $(eval $(call layout_stage,5_columns,4_pdn,flow/columns.tcl, \
-    LANES LANE_REGEX COLUMN_GROUPS COLUMN_TIERS COLUMN_PITCH COLUMN_REPORT CELL_PAD_IN_SITES))
+    LANES LANE_REGEX COLUMN_GROUPS COLUMN_WORD COLUMN_PITCH COLUMN_REPORT CELL_PAD_IN_SITES))
 $(eval $(call layout_stage,6_place,5_columns,flow/place.tcl, \
     PLACE_DENSITY CELL_PAD_IN_SITES ROUTING_ADJUSTMENT SETUP_SLACK_MARGIN PLACE_SEED))
 

@@ -89,4 +89,4 @@ save_stage
 
 # Congestion estimate only; the routes are not kept.
 global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt \
-    -congestion_iterations 20
+    -congestion_iterations 20 -verbose
