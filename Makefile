@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# Makefile   Build, test and sign-off of blackcap_re
+# ----------------------------------------------------------------------
+
+include tools/tools.mk
+
+TOP          := blackcap_re
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        := build
+SIGNOFF_CFG  := signoff/$(TOP).toml
+THREADS      ?= 8
+
+# RTL list, in the order of design.json
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+# A stage reruns when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that holds the digest of its inputs.
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $^ | sha1sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+.PHONY: all test synth count tables tables-check model-check bench early signoff clean FORCE
+all: synth
+
+# ----------------------------------------------------------------------
+# Generated tables
+# ----------------------------------------------------------------------
+
+tables:
+	tclsh model/gen_tables.tcl rtl/re_tables_pkg.sv
+
+# The committed table package must equal its generator's output.
+tables-check:
+	@mkdir -p $(BUILD)/tables
+	tclsh model/gen_tables.tcl $(BUILD)/tables/re_tables_pkg.sv
+	cmp rtl/re_tables_pkg.sv $(BUILD)/tables/re_tables_pkg.sv
+
+# ----------------------------------------------------------------------
+# Model checks
+# ----------------------------------------------------------------------
+
+model-check:
+	MODEL_BUILD=$(CURDIR)/$(BUILD)/model sh tests/model/run.sh
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/synth/synth.log 2>&1 || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
+	cp constraints/func.sdc $(BUILD)/synth/$(TOP).sdc
+	grep -h "FLOW-040" $(BUILD)/synth/synth.log
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# Cells by unit, from a second synthesis that keeps the hierarchy
+$(BUILD)/count/units.txt: $(BUILD)/synth/inputs.sha scripts/count_units.py
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SYNTH_BY_UNIT=1 \
+	SYNTH_OUT=$(BUILD)/count SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/count/synth.log 2>&1 || { tail -40 $(BUILD)/count/synth.log; exit 1; }
+	python3 scripts/count_units.py $(BUILD)/count/cell_usage.txt $(BUILD)/count/$(TOP).v $(TOP) > $@
+	cat $@
+
+count: $(BUILD)/count/units.txt
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+-include flow/layout.mk
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# Constraints and taps on the placed layout, every mode and corner
+early: $(LAYOUT_DIR)/6_place.odb
+	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+test: tables-check model-check bench place check-floorplan check-columns early
+
+clean:
+	rm -rf $(BUILD)/*
