@@ -815,9 +815,15 @@ where vias on neighbouring pins stand closer than the cut spacing.
 
 The context states of each lane are placed by script in bit-sliced columns,
 one column per context with bit 0 at the bottom, in the bit order of the
-update adders. The cost accumulators are placed in the same way. The placer
-puts the logic around them. A report from the routed database must show
-that no scripted flop sits more than 1 um from its scripted site.
+update adders. The columns of a lane are laid out in two tiers as a loop
+of the 15 words of the shift chain, with the head word and the tail word
+under the snapshot channel, so that each chain step moves one word sideways
+or one tier up or down and each array of the position pipeline keeps its
+contexts in one patch. The cost accumulator of each lane is one 41-bit
+column in adder order (low 24 bits, carry, high 16 bits), beside the
+combiner's. The placer puts the logic around them. A report from the routed
+database must show that no scripted flop sits more than 1 um from its
+scripted site.
 
 The pins are placed by edge as the table below shows.
 
