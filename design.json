@@ -46,7 +46,7 @@
       "+test=backpressure +seed=14",
       "+test=snapshots +seed=15",
       "+test=resets +seed=16",
-      "+test=ahb +seed=17 +fab_phase_ns=1.4142",
+      "+test=ahb +seed=17 +fab_phase_ns=1.4142 +slow_core_ns=10",
       "+test=latency +seed=18"
     ]
   },

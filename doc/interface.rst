@@ -350,7 +350,9 @@ gets ``tag_miss``.
 --------------
 
 The register bank is reached over AHB-Lite on ``clk_fab``. The map is given
-below. Offsets are byte addresses on ``ahb_haddr``.
+below. Offsets are byte addresses on ``ahb_haddr``. ``ahb_hrdata`` holds
+the read data in the last cycle of a read's data phase. At other times its
+value is not defined, and the bus must not use it.
 
 +-------------+-----------+-----------+-------------+----------------------------------------+
 | Offset      | Name      | Access    | Reset       | Fields                                 |

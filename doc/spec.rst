@@ -411,7 +411,10 @@ A candidate passes through the block in five steps.
    its acceptance and puts it into a four-entry queue (section 3.2). It
    pairs the oldest descriptor still without levels with the next level
    packet, whose first beat must carry the same tag, and writes the levels
-   into a free lane buffer at one 64-bit word per cycle. A 128-bit beat
+   into a free lane buffer at one 64-bit word per cycle. The buffer is the
+   next one of the lowest lane whose two buffers are both free, or else of
+   the lowest lane whose next buffer is free (each lane fills its buffers
+   alternately). A 128-bit beat
    therefore takes two cycles, and the level stream runs at half rate.
    Word k of a buffer holds levels 4k to 4k + 3 of the CU in raster order. While it writes, the writer records for each strip the
    cbf, the last scan index, ``LastSignificantCoeffX`` and

@@ -123,7 +123,12 @@ module blackcap_re_tb;
   // alternate with lane loads.
   localparam int SNAPSHOT_BOUND = 400;
 
+  // cycles that a kept start set saves against a load of 15 words
+  localparam int KEEP_SAVING = 14;
+
   real         core_period_ns;
+  real         next_rise_ns;
+  real         slow_core_ns;
   real         fab_phase_ns;
   string       test_name;
   int unsigned seed;
@@ -142,6 +147,7 @@ module blackcap_re_tb;
 
   // resets
   bit          core_reset_request;
+  bit          core_reset_edge;
   bit          fab_reset_request;
   int          core_reset_samples;
   int          core_release_samples;
@@ -179,10 +185,12 @@ module blackcap_re_tb;
   bit          res_pending;
   logic [63:0] res_pending_data;
   result_t     expected [int];
+  result_t     expected_at_reset [int];
   bit          lost [int];
   result_t     taken [int];
   int          results_checked;
   int          results_flagged;
+  int          results_at_reset;
   int          descs_accepted;
   int          beats_accepted;
   int          result_cycle [$];
@@ -190,6 +198,7 @@ module blackcap_re_tb;
 
   // sampled handshake state of the last core cycle
   bit          sampled_desc_ready;
+  bit          sampled_lvl_ready;
   bit          sampled_snap_ready;
 
   // tags
@@ -231,18 +240,19 @@ module blackcap_re_tb;
   // ----------------------------------------------------------------------
   // Clocks
   // ----------------------------------------------------------------------
+  // The period is taken at each rising edge, so that a test can slow the
+  // core clock down for a while.
   task automatic run_core_clock();
-    real high_ns;
-    real low_ns;
-    int  period_ps;
+    int period_ps;
     period_ps = int'(core_period_ns * 1000.0 + 0.5);
-    high_ns   = (period_ps / 2) / 1000.0;
-    low_ns    = (period_ps - period_ps / 2) / 1000.0;
+    #((period_ps - period_ps / 2) / 1000.0);
     forever begin
-      #(low_ns);
-      clk_core = 1'b1;
-      #(high_ns);
+      clk_core     = 1'b1;
+      period_ps    = int'(core_period_ns * 1000.0 + 0.5);
+      next_rise_ns = $realtime + period_ps / 1000.0;
+      #((period_ps / 2) / 1000.0);
       clk_core = 1'b0;
+      #((period_ps - period_ps / 2) / 1000.0);
     end
   endtask
 
@@ -261,7 +271,7 @@ module blackcap_re_tb;
       @(posedge clk_core);
       #(CORE_DRIVE_NS);
       core_drive();
-      #(core_period_ns - CORE_DRIVE_NS - CORE_SAMPLE_NS);
+      #(next_rise_ns - CORE_SAMPLE_NS - $realtime);
       core_observe();
     end
   endtask
@@ -299,6 +309,7 @@ module blackcap_re_tb;
     model.set_init_valid(1'b0);
     foreach (expected[tag])
       lost[tag] = 1'b1;
+    expected_at_reset = expected;
     expected.delete();
     snap_count           = 0;
     res_pending          = 1'b0;
@@ -314,7 +325,8 @@ module blackcap_re_tb;
 
     // reset pin
     if (core_reset_request && rst_core_n) begin
-      rst_core_n = 1'b0;
+      rst_core_n      = 1'b0;
+      core_reset_edge = 1'b1;
       on_core_reset();
     end else if (!core_reset_request && !rst_core_n) begin
       rst_core_n = 1'b1;
@@ -369,7 +381,7 @@ module blackcap_re_tb;
     end
 
     // result sink
-    res_ready = rst_core_n && !res_hold && rng.chance(res_ready_percent);
+    res_ready = (rst_core_n || core_reset_edge) && !res_hold && rng.chance(res_ready_percent);
   endfunction
 
   // ----------------------------------------------------------------------
@@ -399,6 +411,7 @@ module blackcap_re_tb;
     lvl_beat++;
     beats_accepted++;
     if (lvl_beat >= lvl_q[0].send_beats) begin
+      lvl_q[0].last_beat_cycle = core_cycle;
       void'(lvl_q.pop_front());
       lvl_beat = 0;
     end
@@ -463,16 +476,42 @@ module blackcap_re_tb;
     end
   endfunction
 
+  // The result shown in the cycle in which rst_core_n falls may still be
+  // taken at the next edge.
+  function automatic void take_result_at_reset();
+    result_t actual;
+    int      tag;
+    actual = res_data;
+    tag    = int'(actual.tag);
+    if ($isunknown(res_data) || !expected_at_reset.exists(tag) || !lost.exists(tag)) begin
+      fail($sformatf("result %h taken at the core reset edge is not one of an accepted candidate", res_data));
+      return;
+    end
+    if (expected_at_reset[tag] !== actual)
+      fail($sformatf("MISMATCH at the core reset edge, tag 0x%04h expected %s, actual %s",
+                     tag, result_text(expected_at_reset[tag]), result_text(actual)));
+    lost.delete(tag);
+    taken[tag] = actual;
+    results_checked++;
+    results_at_reset++;
+    result_cycle.push_back(core_cycle);
+    result_tag.push_back(tag);
+  endfunction
+
   function automatic void core_observe();
     core_cycle++;
 
     if (!rst_core_n) begin
+      if (core_reset_edge && res_valid && res_ready)
+        take_result_at_reset();
+      core_reset_edge = 1'b0;
       core_reset_samples++;
       if (core_reset_samples >= (powerup ? 2 : 1) && (desc_ready !== 1'b0 || lvl_ready !== 1'b0 || snap_ready !== 1'b0))
         fail($sformatf("ready high during core reset: desc %b lvl %b snap %b", desc_ready, lvl_ready, snap_ready));
       if (core_reset_samples >= 2 && res_valid !== 1'b0)
         fail($sformatf("res_valid is %b during core reset", res_valid));
       sampled_desc_ready = 1'b0;
+      sampled_lvl_ready  = 1'b0;
       sampled_snap_ready = 1'b0;
       return;
     end
@@ -500,6 +539,7 @@ module blackcap_re_tb;
       return;
     end
     sampled_desc_ready = desc_ready;
+    sampled_lvl_ready  = lvl_ready;
     sampled_snap_ready = snap_ready;
 
     // Descriptors go ahead of snapshots: a snapshot completing in this cycle
@@ -705,6 +745,14 @@ module blackcap_re_tb;
       end
     end
   endtask
+
+  // core cycle in which the result of a tag was taken, or -1
+  function automatic int result_cycle_of(input logic [15:0] tag);
+    foreach (result_tag[i])
+      if (result_tag[i] == int'(tag))
+        return result_cycle[i];
+    return -1;
+  endfunction
 
   function automatic logic [15:0] next_tag();
     tag_serial++;
@@ -922,10 +970,12 @@ module blackcap_re_tb;
   // ----------------------------------------------------------------------
   initial begin
     core_period_ns = 0.709;
+    slow_core_ns   = 0.0;
     fab_phase_ns   = 1.2732;
     test_name      = "workload";
     seed           = 1;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("slow_core_ns=%f", slow_core_ns));
     void'($value$plusargs("fab_phase_ns=%f", fab_phase_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -953,6 +1003,7 @@ module blackcap_re_tb;
     scan_in        = '0;
     drive_address_phase(null);
 
+    next_rise_ns        = 0.0;
     core_cycle          = 0;
     fab_cycle           = 0;
     errors              = 0;
@@ -960,6 +1011,7 @@ module blackcap_re_tb;
     fab_checking        = 1'b0;
     powerup             = 1'b1;
     core_reset_request  = 1'b1;
+    core_reset_edge     = 1'b0;
     fab_reset_request   = 1'b1;
     core_reset_samples  = 0;
     fab_reset_samples   = 0;
@@ -986,9 +1038,11 @@ module blackcap_re_tb;
     res_pending_data    = '0;
     results_checked     = 0;
     results_flagged     = 0;
+    results_at_reset    = 0;
     descs_accepted      = 0;
     beats_accepted      = 0;
     sampled_desc_ready  = 1'b0;
+    sampled_lvl_ready   = 1'b0;
     sampled_snap_ready  = 1'b0;
     desc_ready_rose     = 1'b0;
     snap_ready_rose     = 1'b0;

@@ -36,7 +36,7 @@
     int          index;
     pattern_t    extremes [3];
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 30000;
     power_up();
     load_init_table();
     send_snapshot_and_wait(2);
@@ -75,6 +75,24 @@
       candidate = make_candidate(SRC_COMMITTED, '0, 3 + i % 3, 2 + i % 4, (i < 2) ? PAT_ZERO : PAT_STRIPS, 0);
       send(candidate);
     end
+    wait_drained(12000, "shapes");
+
+    // Coded-group maps of 16-group strips (32x32, both splits) and of the
+    // 2x4 grid (32x16, vertical), in each lane in turn. Dense 16x16
+    // candidates ahead of it keep the lower lanes busy, because a packet
+    // goes to the lowest lane with both buffers free.
+    desc_gap          = 0;
+    lvl_gap           = 0;
+    res_ready_percent = 100;
+    for (int lane = 0; lane < 4; lane++)
+      for (int shape = 0; shape < 3; shape++) begin
+        for (int i = 0; i < lane; i++)
+          send(make_candidate(SRC_COMMITTED, '0, 4, 4, PAT_DENSE, 0));
+        candidate = make_candidate(SRC_COMMITTED, '0, 5, (shape == 2) ? 4 : 5, PAT_ZERO, 0, shape != 0);
+        candidate.fill_groups(rng);
+        send(candidate);
+        wait_drained(4000, "coded groups");
+      end
 
     finish_run();
   endtask
@@ -89,6 +107,7 @@
     tb_candidate shape_bad;
     tb_candidate held;
     tb_candidate truncated;
+    tb_candidate early;
     tb_snapshot  cut;
     tb_ahb       transfer;
     int          flagged;
@@ -171,6 +190,21 @@
     wait_drained(4000, "held init candidate");
     check_status(8'h00, 8'h04, "init candidate done");
 
+    // A first beat with no descriptor queued waits at the input, and no
+    // further beat is taken until its descriptor arrives.
+    early = make_candidate(SRC_COMMITTED, '0, 3, 3, PAT_DENSE, 0);
+    early.hold_desc = 1'b1;
+    send(early);
+    while (lvl_beat == 0)
+      @(posedge clk_core);
+    repeat (30) begin
+      @(posedge clk_core);
+      if (lvl_beat != 1 || sampled_lvl_ready)
+        fail($sformatf("level stream went on without a descriptor: beat %0d, lvl_ready %b", lvl_beat, sampled_lvl_ready));
+    end
+    early.hold_desc = 1'b0;
+    wait_drained(2000, "early first beat");
+
     // A packet cut short by the next first beat is padded with zeros.
     check_status(8'h00, 8'h03, "before framing error");
     truncated = make_candidate(SRC_COMMITTED, '0, 4, 4, PAT_DENSE, 0);
@@ -243,6 +277,9 @@
     tb_candidate reader;
     tb_candidate replacer;
     tb_candidate candidate;
+    tb_candidate kept;
+    tb_candidate loaded;
+    int          saved;
     int          log2_width;
     int          log2_height;
 
@@ -261,6 +298,26 @@
     third = make_candidate(SRC_END_SET, first.desc.tag, 3, 4, PAT_DENSE, 1);
     send(third);
     wait_drained(3000, "chain in one lane");
+
+    // A lane that keeps its flops runs a job of 7 cycles where a load takes
+    // 21, so the kept candidate's result must come at least 14 cycles
+    // sooner, after its last level beat, than that of a copy that loads the
+    // committed set in the same lane. Both go to lane 0 with every lane
+    // idle and no store pending.
+    wait_core(40);
+    kept = make_candidate(SRC_END_SET, third.desc.tag, 3, 3, PAT_DENSE, 0);
+    send(kept);
+    wait_drained(3000, "kept flops");
+    wait_core(40);
+    loaded = make_candidate(SRC_COMMITTED, '0, 3, 3, PAT_DENSE, 0, kept.desc.split_vertical,
+                            kept.desc.dep_quant, kept.desc.sign_hiding);
+    loaded.copy_levels(kept);
+    send(loaded);
+    wait_drained(3000, "loaded copy");
+    saved = (result_cycle_of(loaded.desc.tag) - loaded.last_beat_cycle)
+          - (result_cycle_of(kept.desc.tag) - kept.last_beat_cycle);
+    if (saved < KEEP_SAVING)
+      fail($sformatf("kept flops saved %0d cycles against a load, %0d expected", saved, KEEP_SAVING));
 
     // both again, with res_ready held low until both have finished
     res_hold = 1'b1;
@@ -329,7 +386,7 @@
       end
       send(candidate);
     end
-    finish_run();
+    finish_run($sformatf(" kept_saving=%0d", saved));
   endtask
 
   // ----------------------------------------------------------------------
@@ -466,6 +523,7 @@
 
   task automatic test_resets();
     tb_candidate candidate;
+    tb_candidate stored;
     tb_snapshot  snapshot;
     tb_ahb       transfer;
     tb_ahb       pending;
@@ -482,9 +540,14 @@
     load_init_table();
     send_snapshot_and_wait(0);
 
+    // a slot stored before the reset, named after it
+    stored = make_candidate(SRC_COMMITTED, '0, 3, 3, PAT_DENSE, 1);
+    send(stored);
+    wait_drained(2000, "slot before reset");
+
     // --- core reset in mid-candidate, with lanes busy
     for (int i = 0; i < 12; i++) begin
-      candidate = make_candidate((i % 3 == 0) ? SRC_INIT : SRC_COMMITTED, '0, 4, 3 + i % 2, PAT_DENSE);
+      candidate = make_candidate((i % 3 == 0) ? SRC_INIT : SRC_COMMITTED, '0, 4, 3 + i % 2, PAT_DENSE, 0);
       if (i % 3 == 2 && keep_tags.size() > 0) begin
         candidate.desc.start_src = 2'(SRC_END_SET);
         candidate.desc.start_tag = keep_tags[0];
@@ -508,6 +571,7 @@
     // A descriptor of every source and a register read wait for the end of
     // the reset. The read may still find the core in reset.
     send_each_source();
+    send(make_candidate(SRC_END_SET, stored.desc.tag, 3, 3, PAT_DENSE, 0));
     flagged = results_flagged;
     @(posedge clk_core);
     core_reset_request = 1'b0;
@@ -517,6 +581,8 @@
     first_access.expect_mask = '1;
     ahb_q.push_back(first_access);
     wait_drained(8000, "traffic after core reset");
+    if (results_at_reset != 1)
+      fail($sformatf("%0d results taken at the edge after rst_core_n fell, where one was shown", results_at_reset));
     ahb_wait_done(first_access);
     check_status(8'h01, 8'h0B, "after core reset in mid-candidate");
     ahb_check(ADDR_CORE_RST, 32'h1, 32'h1);
@@ -528,7 +594,7 @@
     check_status(8'h00, 8'h03, "framing errors cleared");
 
     // every candidate after the reset lacked a start set
-    if (results_flagged - flagged < 4)
+    if (results_flagged - flagged < 5)
       fail("candidates after the core reset were not flagged");
 
     // correct results once the sets are loaded again
@@ -537,6 +603,16 @@
     for (int i = 0; i < 6; i++)
       send(make_candidate((i % 2 == 0) ? SRC_INIT : SRC_COMMITTED, '0, 3 + i % 2, 4, PAT_MIXED));
     wait_drained(6000, "traffic after reload");
+
+    // The old slot stays unknown, and a new chain in lane 0 keeps its flops.
+    send(make_candidate(SRC_END_SET, stored.desc.tag, 3, 3, PAT_DENSE, 0));
+    wait_drained(2000, "old slot after the reset");
+    candidate = make_candidate(SRC_COMMITTED, '0, 3, 3, PAT_DENSE, 1);
+    send(candidate);
+    wait_drained(2000, "chain after reset");
+    wait_core(40);
+    send(make_candidate(SRC_END_SET, candidate.desc.tag, 3, 3, PAT_MIXED, 0));
+    wait_drained(2000, "chain after reset");
 
     // --- core reset in mid-snapshot, with a register read in the bridge
     snapshot = make_snapshot(2);
@@ -624,6 +700,7 @@
     tb_ahb       last;
     logic [31:0] data;
     logic [11:0] unmapped [8];
+    real         nominal_ns;
 
     watchdog_cycles = 15000;
     power_up();
@@ -737,6 +814,30 @@
       check_status(8'h18, 8'h18, "during traffic");
     end
     wait_drained(6000, "core traffic beside AHB");
+
+    // With clk_core far slower than clk_fab, the acknowledge of each
+    // transfer is still high when the next one reaches the bridge.
+    if (slow_core_ns > 0.0) begin
+      nominal_ns = core_period_ns;
+      @(posedge clk_core);
+      core_period_ns = slow_core_ns;
+      wait_core(3);
+      for (int i = 0; i < 6; i++)
+        ahb_q.push_back(ahb_write_item(12'(ADDR_INIT + 4 * (24 + i)), 32'h0A1B_2C3D ^ (32'h0101_0101 * i)));
+      for (int i = 0; i < 6; i++) begin
+        transfer = ahb_read_item(12'(ADDR_INIT + 4 * (24 + i)));
+        transfer.check_data  = 1'b1;
+        transfer.expect_data = 32'h0A1B_2C3D ^ (32'h0101_0101 * i);
+        transfer.expect_mask = '1;
+        ahb_q.push_back(transfer);
+        ahb_q.push_back(ahb_read_item(ADDR_STATUS));
+      end
+      ahb_wait_done(transfer);
+      ahb_check(ADDR_ID, ID_VALUE, '1);
+      @(posedge clk_core);
+      core_period_ns = nominal_ns;
+      wait_core(3);
+    end
 
     // while the core is in reset, only CORE_RST answers
     core_reset_request = 1'b1;

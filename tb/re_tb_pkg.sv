@@ -130,6 +130,7 @@ package re_tb_pkg;
     bit                hold_desc;
     bit                hold_packet;
     bit                accepted;
+    int                last_beat_cycle;
 
     function new();
       desc         = '0;
@@ -141,6 +142,7 @@ package re_tb_pkg;
       hold_desc    = 1'b0;
       hold_packet  = 1'b0;
       accepted     = 1'b0;
+      last_beat_cycle = -1;
       foreach (levels[i])
         levels[i] = '0;
     endfunction
@@ -190,6 +192,50 @@ package re_tb_pkg;
         count = positions / 4 + ((strip < positions % 4) ? 1 : 0);
         for (int n = 0; n < count; n++)
           set_level(8 * (n / 16) + scan_x[n % 16], 2 * strip + scan_y[n % 16], signed_value(rng, rng.range(1, 3)));
+      end
+    endfunction
+
+    // A random map of coded groups in every strip, with the last group
+    // drawn from the top three of the strip and one to three levels in
+    // each coded group.
+    function void fill_groups(input tb_random rng);
+      int strips;
+      int strip_width;
+      int strip_height;
+      int log2_sw;
+      int log2_sh;
+      int log2_cw;
+      int log2_ch;
+      int grid_width;
+      int groups;
+      int last;
+      int group_x;
+      int group_y;
+      int base_x;
+      int base_y;
+      foreach (levels[i])
+        levels[i] = '0;
+      strips       = strip_count();
+      strip_width  = desc.split_vertical ? width / strips : width;
+      strip_height = desc.split_vertical ? height : height / strips;
+      log2_sw      = $clog2(strip_width);
+      log2_sh      = $clog2(strip_height);
+      cg_shape(log2_sw, log2_sh, log2_cw, log2_ch);
+      grid_width = strip_width >> log2_cw;
+      groups     = (strip_width * strip_height) >> (log2_cw + log2_ch);
+
+      for (int strip = 0; strip < strips; strip++) begin
+        last = (groups > 3) ? rng.range(groups - 3, groups - 1) : groups - 1;
+        for (int group = 0; group <= last; group++) begin
+          if (group != last && !rng.chance(45))
+            continue;
+          diag_xy(grid_width, groups / grid_width, group, group_x, group_y);
+          base_x = (desc.split_vertical ? strip * strip_width : 0) + (group_x << log2_cw);
+          base_y = (desc.split_vertical ? 0 : strip * strip_height) + (group_y << log2_ch);
+          for (int n = rng.range(1, 3); n > 0; n--)
+            set_level(base_x + rng.range(0, (1 << log2_cw) - 1), base_y + rng.range(0, (1 << log2_ch) - 1),
+                      signed_value(rng, rng.range(1, 5)));
+        end
       end
     endfunction
 
