@@ -29,6 +29,10 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R07  | d3abcff    | placement | 0    | 0    |      | 15.7%    |      | 29234  | r03_column_loop.rst           |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R08  | 9ff69a0    | bench     |      |      |      |          |      |        | r04_bench_mutants.rst         |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R09  | 755efd9    | bench     |      |      |      |          |      |        | r04_bench_mutants.rst         |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in

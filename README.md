@@ -44,7 +44,7 @@ with ideal clocks; no clock tree has been built yet.
 | Column displacement | within 1 um | 0.000 um for all scripted flops after placement (R07) | met at placement |
 | Cell count | about 84,000 | 117,422 synthesized (R06), over the 112,000 ceiling | open |
 | Testbench | passes | 9 of 9 runs pass (sign-off bench check) | met |
-| Mutants | 26 of 30, 14 of 20 | see runs/ and signoff/pending | open |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 18 of 20 caught (R09) | met |
 
 What is closed: the specification, the reference model, the RTL at full
 size with `LANES = 4`, the self-checking testbench, the constraints of both
