@@ -22,7 +22,7 @@ define stamp
 	@rm -f $@.new
 endef
 
-.PHONY: all test synth count tables tables-check model-check bench early signoff clean FORCE
+.PHONY: all test synth count tables tables-check model-check bench check-vt early signoff clean FORCE
 all: synth
 
 # ----------------------------------------------------------------------
@@ -85,6 +85,10 @@ count: $(BUILD)/count/units.txt
 bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
+# SLVT share of the placed cells
+check-vt: $(LAYOUT_DIR)/6_place.odb
+	python3 scripts/check_vt.py $(LAYOUT_DIR)/6_place.def
+
 # Constraints and taps on the placed layout, every mode and corner
 early: $(LAYOUT_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
@@ -96,7 +100,7 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: tables-check model-check bench place check-floorplan check-columns early
+test: tables-check model-check bench place check-floorplan check-columns check-vt early
 
 clean:
 	rm -rf $(BUILD)/*
