@@ -27,7 +27,7 @@ yet.
 |        | and no later candidate reaches  |          | soon as the result of its    | the same lane with no later  |
 |        | lane 0. Candidate B names A and |          | candidate enters the result  | traffic, and with            |
 |        | waits in lane 1, but the end    |          | register of the lane. A      | ``res_ready`` held low.      |
-|        | set of A stays in the flops of  |          | candidate that names the     | Fails at present.            |
+|        | set of A stays in the flops of  |          | candidate that names the     |                              |
 |        | lane 0, because it was stored   |          | last candidate of its own    |                              |
 |        | only when that lane started its |          | lane keeps its flops.        |                              |
 |        | next candidate. The block       |          |                              |                              |
@@ -38,7 +38,7 @@ yet.
 |        | lane 1 is pending, both on the  |          | the end-set SRAM the store   | end set of another lane,     |
 |        | end-set SRAM. The load went     |          | runs as a job of its own,    | checked through later        |
 |        | first and replaced the flops    |          | and the load follows as a    | readers of the stored tag.   |
-|        | before the store read them, so  |          | second job.                  | Fails at present.            |
+|        | before the store read them, so  |          | second job.                  |                              |
 |        | the slot got the wrong state    |          |                              |                              |
 |        | under the right tag.            |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
@@ -74,15 +74,15 @@ yet.
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | DR-6   | Dense 4x8 candidates ask for 60 | medium   | Snapshot beats and lane      | ``snapshots``, small         |
 |        | load cycles in each 47, so the  |          | loads take turns cycle by    | candidates with snapshots    |
-|        | committed SRAM was busy in each |          | cycle on the committed SRAM. | offered throughout. Fails at |
-|        | cycle, and snapshot beats, last |          |                              | present.                     |
+|        | committed SRAM was busy in each |          | cycle on the committed SRAM. | offered throughout.          |
+|        | cycle, and snapshot beats, last |          |                              |                              |
 |        | in priority, were not taken.    |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | DR-7   | Eight candidates of one CU name | medium   | A descriptor is bound to the | ``snapshots``, completing    |
 |        | the committed set, and a        |          | committed generation in the  | between two descriptors of   |
 |        | snapshot completes while the    |          | cycle after its acceptance,  | one CU and in the cycle a    |
 |        | first four run. The last four   |          | and a snapshot takes effect  | descriptor is accepted.      |
-|        | start from another state,       |          | when its 15th beat is        | Fails at present.            |
+|        | start from another state,       |          | when its 15th beat is        |                              |
 |        | depending on lane timing. Init  |          | accepted. Three committed    |                              |
 |        | rewrites during use give a      |          | buffers are kept, and a      |                              |
 |        | mixture.                        |          | snapshot fills only an       |                              |
@@ -93,10 +93,10 @@ yet.
 |        |                                 |          | specified.                   |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | DR-8   | With ``res_ready`` registered,  | high     | ``res_ready`` is the load    | ``backpressure``, each       |
-|        | a result offered as             |          | enable of the result         | result counted once, which   |
-|        | ``res_ready`` rose was taken at |          | register (403 ps inside the  | fails at present, and        |
-|        | the edge but still seen as      |          | block). The AHB address      | ``ahb``, IDLE, BUSY and      |
-|        | pending, and was sent twice.    |          | phase is decoded from the    | back-to-back transfers       |
+|        | a result offered as             |          | enable of the result         | result counted once, and     |
+|        | ``res_ready`` rose was taken at |          | register (403 ps inside the  | ``ahb``, IDLE, BUSY and      |
+|        | the edge but still seen as      |          | block). The AHB address      | back-to-back transfers       |
+|        | pending, and was sent twice.    |          | phase is decoded from the    |                              |
 |        | ``ahb_hreadyout`` could not     |          | pins into ``ahb_hreadyout``  |                              |
 |        | tell an IDLE transfer from a    |          | (1,325 ps).                  |                              |
 |        | read in its first data-phase    |          |                              |                              |
@@ -114,7 +114,7 @@ yet.
 | SR-1   | With one slot per lane, A       | high     | Slots belong to no lane and  | ``chains``, four keepers     |
 |        | stores its end set from lane 0  |          | are allocated in acceptance  | fill the slots and the next  |
 |        | and B, which names A, waits in  |          | order to descriptors with    | allocation waits for a       |
-|        | lane 1. Lane 0 then finishes C, |          | ``keep_end_set``.            | reader. Fails at present.    |
+|        | lane 1. Lane 0 then finishes C, |          | ``keep_end_set``.            | reader.                      |
 |        | which also keeps its end set,   |          | ``desc_ready`` is held low   |                              |
 |        | and overwrites the slot of A,   |          | while the slot that the next |                              |
 |        | so B starts from the state of   |          | allocation takes still has a |                              |
@@ -123,8 +123,8 @@ yet.
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | SR-2   | B names the end set that its    | high     | No walk starts until the     | ``chains``, a lane that      |
 |        | lane stored last and keeps the  |          | store has taken all 15       | keeps its flops while its    |
-|        | flops. Its walk began while the |          | words.                       | own end set is stored. Fails |
-|        | store of that end set was still |          |                              | at present.                  |
+|        | flops. Its walk began while the |          | words.                       | own end set is stored.       |
+|        | store of that end set was still |          |                              |                              |
 |        | reading them, so the slot got a |          |                              |                              |
 |        | mixture of two states.          |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
@@ -242,10 +242,10 @@ yet.
 |        | ERROR, but it can end with      |          |                              |                              |
 |        | OKAY.                           |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
-| RR-11  | A result shown in the cycle in  | low      | Listed as the one exception  | not exercised, because the   |
-|        | which the core reset is         |          | to that rule.                | testbench drops              |
-|        | asserted may be taken at that   |          |                              | ``res_ready`` with           |
-|        | edge, against the rule that no  |          |                              | ``rst_core_n``               |
+| RR-11  | A result shown in the cycle in  | low      | Listed as the one exception  | ``resets``, which takes the  |
+|        | which the core reset is         |          | to that rule.                | result shown at the reset    |
+|        | asserted may be taken at that   |          |                              | edge and checks that exactly |
+|        | edge, against the rule that no  |          |                              | one is taken                 |
 |        | candidate accepted before the   |          |                              |                              |
 |        | reset returns a result.         |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
