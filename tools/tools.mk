@@ -16,3 +16,6 @@ SIM          ?= poppy
 
 # Equivalence
 EQUIV        ?= eqcheck
+
+# Netlist simulation in four states: FILE_LIST TOP LOG THREADS
+SIM_NETLIST  ?= sh $(CURDIR)/tools/sim_netlist.sh
