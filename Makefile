@@ -100,7 +100,16 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: tables-check model-check bench place check-floorplan check-columns check-vt early
+test: tables-check model-check bench xprop place check-floorplan check-columns check-vt early
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------
+# Four-state reset check of the netlist
+# ----------------------------------------------------------------------
+
+.PHONY: xprop
+xprop: $(BUILD)/synth/$(TOP).v
+	SIM_NETLIST="$(SIM_NETLIST)" PLATFORM_DIR=$(PLATFORM_DIR) XPROP_BUILD=$(BUILD)/xprop \
+	sh scripts/xprop_check.sh $(BUILD)/synth/$(TOP).v
