@@ -35,7 +35,7 @@ with ideal clocks; no clock tree has been built yet.
 | Fabric clock | 2.5 ns | met after placement (R07) | met at placement |
 | Constraints, both modes | func and shift | sdc, constrained and exceptions pass in the early sign-off run on the placed DEF | open until routed |
 | Insertion delay, skew of clk_core | 380 ps, 60 ps | no clock tree yet | open |
-| SLVT share | at most 28% | 4.2% of cells (R07) | met at placement |
+| SLVT share | at most 28% | 4.2% of cells (R07, `scripts/check_vt.py`) | met at placement |
 | Hold at FF | met | not run | open |
 | Latency, last read to result | at most 12 cycles | 9 alone, 12 with four lanes together (RTL assertion, latency run) | met in simulation |
 | Throughput, dense 16x16 | at most 72 cycles | 72 (workload run) | met, no margin |
@@ -44,6 +44,7 @@ with ideal clocks; no clock tree has been built yet.
 | Column displacement | within 1 um | 0.000 um for all scripted flops after placement (R07) | met at placement |
 | Cell count | about 84,000 | 117,422 synthesized (R06), over the 112,000 ceiling | open |
 | Testbench | passes | 9 of 9 runs pass (sign-off bench check) | met |
+| Netlist after reset, four states | no unknown control output | none unknown in 600 cycles (`make xprop`, synthesized netlist) | met on the synthesized netlist |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 18 of 20 caught (R09) | met |
 
 What is closed: the specification, the reference model, the RTL at full
