@@ -83,16 +83,19 @@ set_input_delay  {*}$fab_edge -min 0    $ahb_in
 set_output_delay {*}$fab_edge -max 1100 $ahb_out
 set_output_delay {*}$fab_edge -min 0    $ahb_out
 
-# scan ports, south: chains 0 to 23 in clk_core, chain 24 in clk_fab
+# Scan ports, south: chains 0 to 23 in clk_core, chain 24 in clk_fab.
+# The tester's 1 ns budget applies in the shift mode. In this mode the
+# ports get the streams' 320 ps, so the first and last flop of each chain
+# close in one core period like any other port register.
 set scan_core_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]}]
-set_input_delay  {*}$core_edge -max 1000 $scan_core_in
+set_input_delay  {*}$core_edge -max 320  $scan_core_in
 set_input_delay  {*}$core_edge -min 0    $scan_core_in
-set_output_delay {*}$core_edge -max 1000 $scan_core_out
+set_output_delay {*}$core_edge -max 320  $scan_core_out
 set_output_delay {*}$core_edge -min 0    $scan_core_out
-set_input_delay  {*}$fab_edge  -max 1000 [get_ports {scan_in[24]}]
+set_input_delay  {*}$fab_edge  -max 1100 [get_ports {scan_in[24]}]
 set_input_delay  {*}$fab_edge  -min 0    [get_ports {scan_in[24]}]
-set_output_delay {*}$fab_edge  -max 1000 [get_ports {scan_out[24]}]
+set_output_delay {*}$fab_edge  -max 1100 [get_ports {scan_out[24]}]
 set_output_delay {*}$fab_edge  -min 0    [get_ports {scan_out[24]}]
 
 # ----------------------------------------------------------------------
