@@ -109,3 +109,22 @@ export MAX_ROUTING_LAYER     = M7
 export ROUTING_ADJUSTMENT    = 0.25
 export SETUP_SLACK_MARGIN    = 0
 export PLACE_SEED            = 42
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Trunk from the clk_core pin to the middle of the lanes, on M6 and M7
+export CTS_TRUNK_BUFFER     = BUFx24_ASAP7_75t_SL
+export CTS_TRUNK_STEP       = 90
+export CTS_TRUNK_LAYERS     = M6 M7
+export CTS_TRUNK_RULE       = trunk_2w2s
+export FABRIC_CLOCK_PIN     = clk_fab
+export CTS_WIRE_LAYER       = M5
+export CTS_BUFFERS          = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_MAX_SKEW         = 40
+export HOLD_CORNER          = FF
+
+# Limits of the clock report, in ps
+export CLOCK_INSERTION_LIMIT = 380
+export CLOCK_SKEW_LIMIT      = 60

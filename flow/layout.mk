@@ -84,3 +84,23 @@ check-columns: $(LAYOUT_DIR)/6_place.odb
 layout-image: $(LAYOUT_DIR)/6_place.odb
 	LAYOUT_DEF=$(PLACED_DEF) IMAGE=$(REPORT_DIR)/6_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1
+
+# ----------------------------------------------------------------------
+# Scan stitching and clock tree
+# ----------------------------------------------------------------------
+
+$(eval $(call layout_stage,7_stitch,6_place,flow/stitch.tcl, \
+    SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS))
+$(eval $(call layout_stage,8_cts,7_stitch,flow/cts.tcl $(LAYOUT_SDC), \
+    CLOCK_PIN FABRIC_CLOCK_PIN CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TRUNK_LAYERS CTS_TRUNK_RULE \
+    CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW HOLD_CORNER LANE_REGEX SETUP_SLACK_MARGIN))
+
+.PHONY: 7_stitch 8_cts stitch cts clock-report
+stitch: 7_stitch
+cts: 8_cts
+
+# Insertion delay and skew of clk_core at the slow corner
+CLOCK_DEF ?= $(LAYOUT_DIR)/8_cts.def
+clock-report: $(LAYOUT_DIR)/8_cts.odb
+	LAYOUT_DEF=$(CLOCK_DEF) $(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/clock_report.log \
+	    scripts/clock_report.tcl
