@@ -33,11 +33,15 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R09  | 755efd9    | bench     |      |      |      |          |      |        | r04_bench_mutants.rst         |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R10  | 0d837a4    | clock tree| -509 |-22180| -48  |          |      |        | r05_clock_tree.rst            |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in
 R02, +18 ps in R04, +20 ps in R05 and +13 ps in R07). Overflow is the share of the die whose global-route
 demand exceeds the detailed router's capacity, from the congestion estimate
-run after placement. "(tree)" marks a run of a working tree between commits,
+run after placement. R10's setup miss lies entirely on the scan ports'
+func-mode budgets, since changed; its hold figure is at FF before repair.
+"(tree)" marks a run of a working tree between commits,
 kept because it decided something; its figures are not reproducible from a
 commit.

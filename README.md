@@ -27,16 +27,17 @@ The figures below come from commit d3abcff (runs R06 and R07 in
 [runs/](runs/README.rst)) and from the testbench through the sign-off
 command at commit e970a0e. Timing is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and the specification's uncertainty, after placement
-with ideal clocks; no clock tree has been built yet.
+with ideal clocks; the first clock tree (R10, commit 0d837a4) is a stage
+outside the CI flow so far.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Core clock, setup at SS | 709 ps | worst slack +12.6 ps after placement, TNS 0 (R07) | met at placement; not signed off |
 | Fabric clock | 2.5 ns | met after placement (R07) | met at placement |
 | Constraints, both modes | func and shift | sdc, constrained and exceptions pass in the early sign-off run on the placed DEF | open until routed |
-| Insertion delay, skew of clk_core | 380 ps, 60 ps | no clock tree yet | open |
+| Insertion delay, skew of clk_core | 380 ps, 60 ps | 480.8 ps, 53.2 ps on a first tree after placement (R10) | open |
+| Hold at FF | met | -48.3 ps before repair (R10) | open |
 | SLVT share | at most 28% | 4.2% of cells (R07, `scripts/check_vt.py`) | met at placement |
-| Hold at FF | met | not run | open |
 | Latency, last read to result | at most 12 cycles | 9 alone, 12 with four lanes together (RTL assertion, latency run) | met in simulation |
 | Throughput, dense 16x16 | at most 72 cycles | 72 (workload run) | met, no margin |
 | Outline | 2:1 at 63% | 308.34 x 154.17 um, 62.88% (R07) | met |
@@ -50,7 +51,7 @@ with ideal clocks; no clock tree has been built yet.
 What is closed: the specification, the reference model, the RTL at full
 size with `LANES = 4`, the self-checking testbench, the constraints of both
 modes, synthesis and placement on the designed floorplan with placed
-timing met. What is open: the clock tree, scan stitching, routing (the
+timing met. What is open: the clock tree (first tree misses insertion), scan chains in the CI flow, routing (the
 global route still overflows), hold, IR drop, GDS, the whole sign-off run
 and the cell count over the ceiling. The design is not signed off.
 
