@@ -17,5 +17,9 @@ SIM          ?= poppy
 # Equivalence
 EQUIV        ?= eqcheck
 
+# Equivalence of a netlist to the RTL: 'RTL_FILES' TOP NETLIST STAGES OUT
+# 'CLOCKS' ['HELD_INPUTS'] ['REMOVED_OUTPUTS']
+EQUIV_NETLIST ?= sh $(CURDIR)/tools/equiv.sh
+
 # Netlist simulation in four states: FILE_LIST TOP LOG THREADS
 SIM_NETLIST  ?= sh $(CURDIR)/tools/sim_netlist.sh
