@@ -32,54 +32,7 @@ build=$(cd "$build" && pwd)
 # Threshold voltage shims
 # ----------------------------------------------------------------------
 
-# The kit models only the RVT cells. Every LVT or SLVT cell of the netlist
-# gets a module that passes its pins to the RVT cell of the same function,
-# which is enough because the flavours differ only in timing.
-python3 - "$netlist" "$cells" "$build/vt_shims.v" <<'EOF' || exit 1
-import glob
-import re
-import sys
-
-netlist, cells, out = sys.argv[1:4]
-
-used = set()
-with open(netlist) as f:
-    for line in f:
-        match = re.match(r"\s*(\w+_ASAP7_75t_(?:L|SL))\s", line)
-        if match:
-            used.add(match.group(1))
-
-ports = {}
-for path in glob.glob(cells + "/asap7sc7p5t_*.v"):
-    text = open(path).read()
-    for match in re.finditer(r"^module\s+(\w+_ASAP7_75t_R)\s*\(([^)]*)\);(.*?)^endmodule", text, re.S | re.M):
-        directions = {}
-        for kind, names in re.findall(r"^\s*(input|output)\s+(?:reg\s+|wire\s+)?([^;]+);", match.group(3), re.M):
-            for name in names.split(","):
-                directions[name.strip()] = kind
-        order = [name.strip() for name in match.group(2).split(",")]
-        ports[match.group(1)] = [(name, directions[name]) for name in order]
-
-missing = []
-with open(out, "w") as f:
-    f.write("`timescale 1ns/10ps\n\n")
-    for cell in sorted(used):
-        base = re.sub(r"_(L|SL)$", "_R", cell)
-        if base not in ports:
-            missing.append(cell)
-            continue
-        names = [name for name, kind in ports[base]]
-        f.write("module %s (%s);\n" % (cell, ", ".join(names)))
-        for name, kind in ports[base]:
-            f.write("  %s %s;\n" % (kind, name))
-        f.write("  %s rvt (%s);\n" % (base, ", ".join(".%s(%s)" % (n, n) for n in names)))
-        f.write("endmodule\n\n")
-
-if missing:
-    print("FAIL no model for " + " ".join(missing))
-    sys.exit(1)
-print("shims for %d cells" % len(used))
-EOF
+python3 "$root/scripts/vt_shims.py" "$netlist" "$cells" "$build/vt_shims.v" || exit 1
 
 # ----------------------------------------------------------------------
 # File list
