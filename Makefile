@@ -17,12 +17,12 @@ RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('desi
 # each stage depends on a stamp that holds the digest of its inputs.
 define stamp
 	@mkdir -p $(dir $@)
-	@cat $^ | sha1sum > $@.new
+	@cat $(filter-out FORCE,$^) | sha1sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 endef
 
-.PHONY: all test synth count tables tables-check model-check bench check-vt early signoff clean FORCE
+.PHONY: all test synth count tables tables-check model-check bench check-vt early signoff own-checks clean FORCE
 all: synth
 
 # ----------------------------------------------------------------------
@@ -83,27 +83,70 @@ count: $(BUILD)/count/units.txt
 # ----------------------------------------------------------------------
 
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# SLVT share of the placed cells
-check-vt: $(LAYOUT_DIR)/6_place.odb
-	python3 scripts/check_vt.py $(LAYOUT_DIR)/6_place.def
+# SLVT share of the cells of the routed layout
+check-vt: $(LAYOUT_DIR)/12_final.odb
+	python3 scripts/check_vt.py $(LAYOUT_DIR)/final.def
 
 # Constraints and taps on the placed layout, every mode and corner
 early: $(LAYOUT_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(SIGNOFF_CFG) -j $(THREADS)
+# The whole sign-off run and the project's own checks, from a clean
+# checkout to GDS. A full run of this design needs about two jobs' worth
+# of memory per job, so it runs two at a time.
+SIGNOFF_JOBS ?= 2
+signoff: gds
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
+	status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: xprop scan-shift equiv check-floorplan check-columns route-check clock-report check-vt
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: tables-check model-check bench xprop place check-floorplan check-columns check-vt early
+test: tables-check model-check bench xprop early final scan-shift equiv check-floorplan \
+      check-columns route-check clock-report check-vt
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------
+# Scan shift through every chain of the stitched netlist
+# ----------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_REPORT  ?= $(LAYOUT_DIR)/reports/scan_chains.rpt
+SCAN_THREADS ?= 4
+
+.PHONY: scan-shift
+scan-shift: $(LAYOUT_DIR)/12_final.odb
+	SIM_NETLIST="$(SIM_NETLIST)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --report "$(SCAN_REPORT)" \
+	    --build $(BUILD)/scan --threads $(SCAN_THREADS)
+
+# ----------------------------------------------------------------------
+# Equivalence to the RTL
+# ----------------------------------------------------------------------
+
+EQUIV_CLOCKS := clk_core clk_fab
+EQUIV_STAGE  ?= final
+
+.PHONY: equiv-synth equiv
+equiv-synth: $(BUILD)/synth/$(TOP).v
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(ADDITIONAL_LIBS)" EQUIV_THREADS=$(THREADS) \
+	$(EQUIV_NETLIST) "$(RTL_FILES)" $(TOP) $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages \
+	    $(BUILD)/equiv/synth "$(EQUIV_CLOCKS)"
+
+# Scan is held off, and its outputs are left out of both designs.
+equiv: $(LAYOUT_DIR)/12_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(ADDITIONAL_LIBS)" EQUIV_THREADS=$(THREADS) \
+	$(EQUIV_NETLIST) "$(RTL_FILES)" $(TOP) $(LAYOUT_DIR)/$(EQUIV_STAGE).v $(BUILD)/synth/stages \
+	    $(BUILD)/equiv/$(EQUIV_STAGE) "$(EQUIV_CLOCKS)" "$(SCAN_ENABLE_PORT)=0 test_mode=0" $(SCAN_OUT_PORT)
 
 # ----------------------------------------------------------------------
 # Four-state reset check of the netlist

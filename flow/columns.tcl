@@ -51,24 +51,24 @@ if {[dict size $columns] != $::env(LANES)} {
 # Lane bands
 # ----------------------------------------------------------------------
 
-# The bands share the height below the snapshot SRAMs, lane 0 in the
-# south, and the width east of the level SRAM cluster.
+# The bands share the core height, lane 0 in the south, and the width
+# east of the level SRAM cluster. The snapshot SRAMs stand at the north
+# corners, and the columns keep to the channel between them.
 set core [[block] getCoreArea]
 set band_lx [microns [$core xMin]]
 set band_ux [microns [$core xMax]]
 set band_ly [microns [$core yMin]]
 set band_uy [microns [$core yMax]]
-set snap_lx $band_ux
-set snap_ux $band_lx
+set channel_lx $band_ux
+set channel_ux $band_lx
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     set box [$inst getBBox]
     if {$master eq $::env(LEVEL_RAM_MASTER)} {
         set band_lx [expr {max($band_lx, [microns [$box xMax]] + $::env(MACRO_ROWS_HALO_X))}]
     } elseif {$master eq $::env(SNAP_RAM_MASTER)} {
-        set band_uy [expr {min($band_uy, [microns [$box yMin]] - $::env(MACRO_ROWS_HALO_Y))}]
-        set snap_lx [expr {min($snap_lx, [microns [$box xMin]])}]
-        set snap_ux [expr {max($snap_ux, [microns [$box xMax]])}]
+        set channel_lx [expr {min($channel_lx, [microns [$box xMax]])}]
+        set channel_ux [expr {max($channel_ux, [microns [$box xMin]])}]
     }
 }
 set band_h [expr {($band_uy - $band_ly) / $::env(LANES)}]
@@ -232,9 +232,11 @@ set pitch $::env(COLUMN_PITCH)
 set word_size $::env(COLUMN_WORD)
 set context_bits [dict get $heights context]
 
-# The middle of the block stands under the channel between the snapshot
-# SRAMs, where the load and store buses come down.
-set middle_x [expr {($snap_lx + $snap_ux) / 2}]
+# The block, accumulators included, is centred on the channel between the
+# snapshot SRAMs, where the load and store buses come down. The top lane's
+# block must fit between the two SRAMs.
+set accumulators [expr {[llength $::env(COLUMN_GROUPS)] - 1}]
+set middle_x [expr {($channel_lx + $channel_ux - ($accumulators + 1) * $::env(COLUMN_PITCH)) / 2}]
 
 for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
     if {![dict exists $columns $lane context]} {

@@ -34,10 +34,12 @@ export TAP_DISTANCE     = 25
 export LEVEL_RAM_MASTER     = fakeram_256x64
 export LEVEL_RAM_PER_COLUMN = 3
 export LEVEL_RAM_CHANNEL    = 20
+export LEVEL_RAM_GAP        = 0.96
 
-# Snapshot SRAM pair on the north edge, snap_mgr in the channel between
+# Snapshot SRAM pair at the north corners of the lanes, snap_mgr between;
+# the channel separates the west one from the level SRAM cluster
 export SNAP_RAM_MASTER      = fakeram7_64x256
-export SNAP_RAM_CHANNEL     = 20
+export SNAP_RAM_CHANNEL     = 12
 
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
@@ -55,6 +57,7 @@ export IO_PLACER_H      = M4
 export IO_PLACER_V      = M5
 export CLOCK_PIN        = clk_core
 export SNAP_PIN_SPAN    = 90
+export FABRIC_PIN_SPAN  = 80
 
 # ----------------------------------------------------------------------
 # Scan
@@ -66,7 +69,7 @@ export SCAN_OUT_PORT    = scan_out
 export SCAN_CHAINS      = clk_core:24 clk_fab:1
 
 # Set once the chains are stitched by location after global placement
-export SCAN_STITCHED    = 0
+export SCAN_STITCHED    = 1
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -94,7 +97,7 @@ export COLUMN_GROUPS    = {context 24 {{$(LANE_PART)\.g_ctx\[([0-9]+)\]\.state_q
                                    {{$(LANE_PART)\.(u_cost)\.acc_high_q\[([0-9]+)\]} 25}} \
                           {combiner 26 {{$(LANE_PART)\.(u_comb)\.acc_q\[([0-9]+)\]} 0}}
 export COLUMN_WORD      = 10
-export COLUMN_PITCH     = 1.62
+export COLUMN_PITCH     = 1.512
 export COLUMN_REPORT    = columns.sites
 
 # ----------------------------------------------------------------------
@@ -116,14 +119,43 @@ export PLACE_SEED            = 42
 
 # Trunk from the clk_core pin to the middle of the lanes, on M6 and M7
 export CTS_TRUNK_BUFFER     = BUFx24_ASAP7_75t_SL
-export CTS_TRUNK_STEP       = 90
+export CTS_TRUNK_STEP       = 140
 export CTS_TRUNK_LAYERS     = M6 M7
 export CTS_TRUNK_RULE       = trunk_2w2s
 export FABRIC_CLOCK_PIN     = clk_fab
 export CTS_WIRE_LAYER       = M5
 export CTS_BUFFERS          = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW         = 40
+export CTS_WIDE_GATE        = ICGx4_ASAP7_75t_SL
+export CTS_WIDE_GATE_SINKS  = 100
+export CTS_MEMORY_BUFFER    = BUFx12f_ASAP7_75t_SL
 export HOLD_CORNER          = FF
+
+# Hold margin at the fast corner, in ps, for the routes still to come
+export HOLD_SLACK_MARGIN    = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export ANTENNA_MARGIN            = 10
+
+# Hold repair on the routed database: margin at the fast corner, and the
+# delay cell with its delay at the fast and slow corners, in ps
+export ECO_HOLD_MARGIN           = 5
+export ECO_HOLD_CELL             = HB1xp67_ASAP7_75t_R
+export ECO_HOLD_CELL_FAST_PS     = 13
+export ECO_HOLD_CELL_SLOW_PS     = 35
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+# Each threshold flavour needs fillers of its own implant. Decap cells
+# added after routing can break spacing to the wires, so none are used.
+FILL_MASTERS = FILLERxp5 FILLER
+export FILL_CELLS = $(foreach vt,$(VT_FLAVOURS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
 # Limits of the clock report, in ps
 export CLOCK_INSERTION_LIMIT = 380

@@ -7,34 +7,9 @@ source [file dirname [info script]]/setup.tcl
 set reports $::env(REPORT_DIR)
 set db [ord::get_db]
 
-# ----------------------------------------------------------------------
-# Libraries at both corners
-# ----------------------------------------------------------------------
-
-# Setup is repaired at the slow corner and hold is read at the fast one,
-# so this stage loads both instead of the single corner of load_stage.
-set corners [list slow $::env(CORNER) fast $::env(HOLD_CORNER)]
-define_corners {*}[dict keys $corners]
-read_lefs
-dict for {corner suffix} $corners {
-    foreach vt $::env(VT_FLAVOURS) {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_*.lib*] {
-                read_liberty -corner $corner $lib
-            }
-        }
-    }
-    # The SRAM views are typical only and serve both corners.
-    foreach lib $::env(ADDITIONAL_LIBS) {
-        read_liberty -corner $corner $lib
-    }
-}
-
-read_db $::env(LAYOUT_IN)
-set_layers
+source [file dirname [info script]]/corners.tcl
+load_corners
 read_sdc $::env(SDC_FILE)
-set_wire_models
-set_dont_use $::env(DONT_USE_CELLS)
 
 # The platform prices clock wires at the M2 to M3 average; the tree is
 # routed on M5 and above, which has a third of that resistance.
@@ -79,8 +54,9 @@ foreach inst [[block] getInsts] {
 set tap_x [expr {$sum_x / $count}]
 set tap_y [expr {$sum_y / $count}]
 
-# It runs east along the south edge and then north, one buffer every
-# CTS_TRUNK_STEP. Buffers that land on a macro are moved to the nearest
+# It runs east along the south edge and then north, from a buffer beside
+# the pin and then one every CTS_TRUNK_STEP, so the port's driver sees
+# only a short wire. Buffers that land on a macro are moved to the nearest
 # free row by the legalization below.
 lassign [$clock_port getFirstPinLocation] found pin_x pin_y
 set core [[block] getCoreArea]
@@ -96,10 +72,10 @@ set trunk_master [$db findMaster $::env(CTS_TRUNK_BUFFER)]
 set trunk_buffers {}
 set trunk_nets [list $clock_net]
 set previous $clock_net
-for {set stage 1} {$stage <= $stages} {incr stage} {
+for {set stage 0} {$stage <= $stages} {incr stage} {
     set along [expr {round($stage * $spacing)}]
     if {$along <= $east} {
-        set x [expr {$pin_x + $along}]
+        set x [expr {max($pin_x + $along, [$core xMin] + [$trunk_master getWidth])}]
         set y $edge_y
     } else {
         set x $tap_x
@@ -146,6 +122,21 @@ set_dont_touch [get_nets [lmap net [lrange $trunk_nets 0 end-1] {$net getName}]]
 # Trees
 # ----------------------------------------------------------------------
 
+# A lane's pipeline gate drives some 2,200 registers, so its branch is
+# the longest and sets the insertion delay of every other branch. Gates
+# with that many sinks take the fast, strong gate cell; the wrapper's
+# small one serves the context gates of 24 registers.
+set wide_gate [$db findMaster $::env(CTS_WIDE_GATE)]
+foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set sinks [llength [[pin_net $inst GCLK] getITerms]]
+        if {$sinks > $::env(CTS_WIDE_GATE_SINKS)} {
+            $inst swapMaster $wide_gate
+            puts [format "%-48s %5d sinks, now %s" [plain_name $inst] $sinks [$wide_gate getName]]
+        }
+    }
+}
+
 # With a list of nets, the tree builder leaves the trunk alone, and a
 # gated branch gets a tree only if its net is listed. Built in one call,
 # the gated branches came out about 250 ps later than the free ones, so
@@ -167,9 +158,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list [$tap_net getName]] \
     -buf_list $::env(CTS_BUFFERS) -root_buf $root_buffer -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 
-# Each SRAM joins the register leaf nearest to its clock pin. Leaves that
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from
+# the net one level above the register leaf nearest to the pin. Hung on
+# a leaf net, the SRAMs' large clock pins came out 50 ps after the
+# registers, and one 73 um from its leaf had a 151 ps slew. Leaves that
 # drive clock gates only are skipped, since they run a gate delay early.
 set leaves {}
+set parent [dict create]
 set level [list $tap_net]
 while {[llength $level] > 0} {
     set next {}
@@ -181,17 +176,23 @@ while {[llength $level] > 0} {
             }
             set master [[$iterm getInst] getMaster]
             if {[string match BUF* [$master getName]]} {
-                lappend next [pin_net [$iterm getInst] Y]
+                set child [pin_net [$iterm getInst] Y]
+                dict set parent $child $net
+                lappend next $child
             } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
                 set drives_register 1
             }
         }
-        if {$drives_register} {
-            lappend leaves $net
+        if {$drives_register && [dict exists $parent $net]} {
+            lappend leaves [dict get $parent $net]
         }
     }
     set level $next
 }
+set leaves [lsort -unique $leaves]
+
+set memory_buffer [$db findMaster $::env(CTS_MEMORY_BUFFER)]
+set index 0
 foreach iterm $memories {
     lassign [$iterm getAvgXY] found memory_x memory_y
     set nearest ""
@@ -208,22 +209,41 @@ foreach iterm $memories {
             }
         }
     }
-    $iterm connect $nearest
+
+    # Outside the macro on its pin edge; legalization puts it in a row
+    set box [[$iterm getInst] getBBox]
+    if {abs($memory_x - [$box xMax]) < abs($memory_x - [$box xMin])} {
+        set x [expr {[$box xMax] + [dbu $::env(MACRO_ROWS_HALO_X)]}]
+    } else {
+        set x [expr {[$box xMin] - [dbu $::env(MACRO_ROWS_HALO_X)] - [$memory_buffer getWidth]}]
+    }
+    set buffer [odb::dbInst_create [block] $memory_buffer clk_core_memory_$index]
+    $buffer setLocation $x $memory_y
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create [block] clk_core_memory_$index]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    incr index
     puts [format "%-44s on %-28s %6.1f um" [plain_name [$iterm getInst]] [$nearest getName] [microns $best]]
 }
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------
 
-# Port budgets follow the mean clock arrival, which the SDC finds only
-# once the tree is marked as built.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints_after_tree
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+
+# Hold is repaired at the fast corner with a margin for the routes to come.
+# The SRAMs' typical-only views need their inputs held longest.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -105,8 +105,12 @@ set per_column $::env(LEVEL_RAM_PER_COLUMN)
 set columns    [expr {([llength $level_rams] + $per_column - 1) / $per_column}]
 set channel    $::env(LEVEL_RAM_CHANNEL)
 
-if {$per_column * $ram_h > $core_h} {
-    error "a column of $per_column SRAMs ([expr {$per_column * $ram_h}] um) is taller than the core ($core_h um)"
+# Stacked SRAMs keep a gap, because the router could not keep M4 spacing
+# at a pin on the corner where two of them abut.
+set ram_gap $::env(LEVEL_RAM_GAP)
+set column_h [expr {$per_column * $ram_h + ($per_column - 1) * $ram_gap}]
+if {$column_h > $core_h} {
+    error "a column of $per_column SRAMs ($column_h um) is taller than the core ($core_h um)"
 }
 
 # The west column holds the remainder at the bottom, which leaves its
@@ -123,8 +127,9 @@ for {set row 0} {$row < $per_column} {incr row} {
 }
 
 # Columns start on multiples of 0.432 um, which lie on the site grid and
-# on M5's tracks. Heights step by whole SRAMs from the core edge, 2.16 um,
-# and both keep the M4 pins on their 0.048 um tracks.
+# on M5's tracks. Heights step by whole SRAMs and gaps of a multiple of
+# 0.048 um from the core edge, 2.16 um, which keeps the M4 pins on their
+# 0.048 um tracks.
 proc on_grid {um} {
     return [expr {round($um / 0.432) * 0.432}]
 }
@@ -133,7 +138,7 @@ set cluster_ux $core_lx
 foreach ram $level_rams slot $slots {
     lassign $slot column row
     set x [on_grid [expr {$core_lx + $column * ($ram_w + $channel)}]]
-    set y [expr {$core_ly + $row * $ram_h}]
+    set y [expr {$core_ly + $row * ($ram_h + $ram_gap)}]
     place_macro -macro_name [lindex $ram 1] -location [list $x $y] -orientation MY -exact
     [lindex $ram 2] setPlacementStatus FIRM
     set cluster_ux [expr {max($cluster_ux, $x + $ram_w)}]
@@ -142,7 +147,7 @@ foreach ram $level_rams slot $slots {
 }
 
 # ----------------------------------------------------------------------
-# Snapshot SRAM pair, north, above the middle of the lanes
+# Snapshot SRAM pair, north corners of the lanes
 # ----------------------------------------------------------------------
 
 set snap_rams [lsort [lmap inst [macros_of $::env(SNAP_RAM_MASTER)] {$inst getName}]]
@@ -152,12 +157,15 @@ if {[llength $snap_rams] != 2} {
 set snap_master [[[block] getDataBase] findMaster $::env(SNAP_RAM_MASTER)]
 set snap_w [microns [$snap_master getWidth]]
 set snap_h [microns [$snap_master getHeight]]
-set lanes_lx [expr {$cluster_ux + $::env(MACRO_ROWS_HALO_X)}]
-set lanes_mid [expr {($lanes_lx + $core_ux) / 2}]
-set snap_channel $::env(SNAP_RAM_CHANNEL)
+
+# The pair stands at the two north corners of the lane area, so the lane
+# bands keep the full core height under the wide channel between them.
+# Below the SRAMs in the middle of the pair the bands would lose a third of
+# their height, and the context columns' horizontal wires then overflowed.
+# The west one keeps a level SRAM channel clear of the cluster's pin edge.
 set snap_y [expr {floor(($core_uy - $snap_h) / 0.048) * 0.048}]
-set snap_west_x [on_grid [expr {$lanes_mid - $snap_channel / 2 - $snap_w}]]
-set snap_east_x [on_grid [expr {$lanes_mid + $snap_channel / 2}]]
+set snap_west_x [on_grid [expr {$cluster_ux + $::env(SNAP_RAM_CHANNEL)}]]
+set snap_east_x [expr {floor(($core_ux - $snap_w) / 0.432) * 0.432}]
 
 # West one mirrored and east one upright, so both pin edges face the channel
 place_macro -macro_name [lindex $snap_rams 0] -location [list $snap_west_x $snap_y] -orientation MY -exact
@@ -179,7 +187,8 @@ for {set column 0} {$column < $columns - 1} {incr column} {
     set west_x [on_grid [expr {$core_lx + $column * ($ram_w + $channel)}]]
     set east_x [on_grid [expr {$core_lx + ($column + 1) * ($ram_w + $channel)}]]
     set lx [expr {$west_x + $ram_w}]
-    set top [expr {$core_ly + ($column == 0 ? $short : $per_column) * $ram_h}]
+    set stacked [expr {$column == 0 ? $short : $per_column}]
+    set top [expr {$core_ly + $stacked * $ram_h + ($stacked - 1) * $ram_gap}]
     create_blockage -region [list $lx $core_ly $east_x [expr {$core_ly + $depth}]] -soft
     create_blockage -region [list $lx [expr {$top - $depth}] $east_x $top] -soft
 }

@@ -20,10 +20,11 @@ export NUM_CORES  = $(PNR_THREADS)
 
 # A stage reruns when its digest changes: the digest of the previous
 # stage, its own scripts and the settings that it reads. Dates are not
-# used, so a touched file with the same content reruns nothing.
+# used, so a touched file with the same content reruns nothing, and an
+# edit elsewhere in this file reruns no stage.
 #   $(1) stage   $(2) previous stage   $(3) inputs   $(4) settings
 define layout_stage
-$(LAYOUT_DIR)/$(1).sha: $(if $(2),$(LAYOUT_DIR)/$(2).sha) $(3) flow/setup.tcl flow/layout.mk FORCE
+$(LAYOUT_DIR)/$(1).sha: $(if $(2),$(LAYOUT_DIR)/$(2).sha) $(3) flow/setup.tcl FORCE
 	@mkdir -p $$(@D) $(REPORT_DIR)
 	@{ cat $$(filter-out FORCE,$$^); $$(foreach v,$(4) $$(COMMON_VARS),echo '$$(v)=$$($$(v))';) } | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -41,12 +42,12 @@ COMMON_VARS := DESIGN_NAME PLATFORM_DIR PLACE_SITE CORNER VT_FLAVOURS ADDITIONAL
 
 $(eval $(call layout_stage,1_floorplan,,flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC), \
     CORE_UTILIZATION CORE_ASPECT CORE_MARGIN TAP_CELL_NAME TAP_DISTANCE LEVEL_RAM_MASTER \
-    LEVEL_RAM_PER_COLUMN LEVEL_RAM_CHANNEL SNAP_RAM_MASTER SNAP_RAM_CHANNEL MACRO_ROWS_HALO_X \
+    LEVEL_RAM_PER_COLUMN LEVEL_RAM_CHANNEL LEVEL_RAM_GAP SNAP_RAM_MASTER SNAP_RAM_CHANNEL MACRO_ROWS_HALO_X \
     MACRO_ROWS_HALO_Y CHANNEL_MOUTH_DEPTH LANE_REGEX))
 $(eval $(call layout_stage,2_scan,1_floorplan,flow/scan_swap.tcl, \
     SCAN_ENABLE_PORT))
 $(eval $(call layout_stage,3_pins,2_scan,flow/pins.tcl, \
-    IO_PLACER_H IO_PLACER_V CLOCK_PIN SNAP_PIN_SPAN))
+    IO_PLACER_H IO_PLACER_V CLOCK_PIN SNAP_PIN_SPAN FABRIC_PIN_SPAN LEVEL_RAM_MASTER MACRO_ROWS_HALO_X))
 $(eval $(call layout_stage,4_pdn,3_pins,flow/pdn.tcl, \
     PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH))
 $(eval $(call layout_stage,5_columns,4_pdn,flow/columns.tcl, \
@@ -58,7 +59,7 @@ $(eval $(call layout_stage,6_place,5_columns,flow/place.tcl, \
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE 1_floorplan 2_scan 3_pins 4_pdn 5_columns 6_place floorplan place \
-        layout-image check-floorplan check-columns
+        layout-image check-floorplan check-columns route-check clock-report-cts
 FORCE:
 
 floorplan: 4_pdn
@@ -69,21 +70,31 @@ place: 6_place
 # ----------------------------------------------------------------------
 
 PLACED_DEF := $(LAYOUT_DIR)/6_place.def
+FINAL_DB   := $(LAYOUT_DIR)/12_final.odb
+FINAL_DEF  := $(LAYOUT_DIR)/final.def
 
-# Run in CI on the placed layout: outline, utilization, pins, macros, layers
-check-floorplan: $(LAYOUT_DIR)/6_place.odb
-	LAYOUT_DEF=$(PLACED_DEF) $(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/check_floorplan.log \
+# Outline, utilization, pins, macros, chains and layers of the routed layout
+check-floorplan: $(FINAL_DB)
+	LAYOUT_DEF=$(FINAL_DEF) $(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/check_floorplan.log \
 	    scripts/check_floorplan.tcl
 
-# Every scripted flop within 1 um of its site
-check-columns: $(LAYOUT_DIR)/6_place.odb
-	LAYOUT_DEF=$(PLACED_DEF) COLUMN_SITES=$(REPORT_DIR)/$(COLUMN_REPORT) \
+# Every scripted flop within 1 um of its site, on the routed database
+check-columns: $(FINAL_DB)
+	LAYOUT_DB=$(FINAL_DB) COLUMN_SITES=$(REPORT_DIR)/$(COLUMN_REPORT) \
 	$(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/displacement.log scripts/displacement_report.tcl
 
-# Picture of the placed layout; the GUI needs no display when offscreen
-layout-image: $(LAYOUT_DIR)/6_place.odb
+# Constraints, macros, supplies, routes, router violations and slack of the
+# routed layout against signoff/pending
+route-check: $(FINAL_DB)
+	LAYOUT_DB=$(FINAL_DB) PENDING=signoff/pending DRC_REPORT=$(REPORT_DIR)/eco_drc.rpt \
+	$(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/route_check.log scripts/route_check.tcl
+
+# Pictures of the placed and routed layouts; the GUI needs no display
+layout-image: $(FINAL_DB)
 	LAYOUT_DEF=$(PLACED_DEF) IMAGE=$(REPORT_DIR)/6_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1
+	LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(REPORT_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/image.tcl >> $(LAYOUT_DIR)/image.log 2>&1
 
 # ----------------------------------------------------------------------
 # Scan stitching and clock tree
@@ -91,16 +102,59 @@ layout-image: $(LAYOUT_DIR)/6_place.odb
 
 $(eval $(call layout_stage,7_stitch,6_place,flow/stitch.tcl, \
     SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS))
-$(eval $(call layout_stage,8_cts,7_stitch,flow/cts.tcl $(LAYOUT_SDC), \
-    CLOCK_PIN FABRIC_CLOCK_PIN CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TRUNK_LAYERS CTS_TRUNK_RULE \
-    CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW HOLD_CORNER LANE_REGEX SETUP_SLACK_MARGIN))
+$(eval $(call layout_stage,8_cts,7_stitch,flow/cts.tcl flow/corners.tcl $(LAYOUT_SDC), \
+    HOLD_SLACK_MARGIN CLOCK_PIN FABRIC_CLOCK_PIN CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TRUNK_LAYERS CTS_TRUNK_RULE \
+    CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_WIDE_GATE CTS_WIDE_GATE_SINKS CTS_MEMORY_BUFFER MACRO_ROWS_HALO_X HOLD_CORNER LANE_REGEX SETUP_SLACK_MARGIN))
 
-.PHONY: 7_stitch 8_cts stitch cts clock-report
+$(eval $(call layout_stage,9_groute,8_cts,flow/groute.tcl flow/corners.tcl, \
+    ROUTING_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CORNER ANTENNA_MARGIN))
+$(eval $(call layout_stage,10_droute,9_groute,flow/droute.tcl flow/corners.tcl, \
+    ROUTING_ADJUSTMENT HOLD_CORNER DETAILED_ROUTE_ITERATIONS))
+
+$(eval $(call layout_stage,11_eco,10_droute,flow/eco.tcl flow/corners.tcl, \
+    ROUTING_ADJUSTMENT SETUP_SLACK_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_CELL_FAST_PS \
+    ECO_HOLD_CELL_SLOW_PS HOLD_CORNER DETAILED_ROUTE_ITERATIONS))
+$(eval $(call layout_stage,12_final,11_eco,flow/final.tcl, \
+    FILL_CELLS))
+
+.PHONY: 7_stitch 8_cts 9_groute 10_droute 11_eco 12_final stitch cts groute droute eco final gds clock-report
+groute: 9_groute
+droute: 10_droute
+eco: 11_eco
+final: 12_final
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The cells' GDS is merged into the routed DEF by the open flow's KLayout
+# script. The SRAM abstracts have no GDS, so their cells stay empty.
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(LAYOUT_DIR)/klayout.lyt: $(LAYOUT_DIR)/12_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(LAYOUT_DIR)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	    -rd in_def=$(LAYOUT_DIR)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(LAYOUT_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+gds: $(LAYOUT_DIR)/final.gds
 stitch: 7_stitch
 cts: 8_cts
 
-# Insertion delay and skew of clk_core at the slow corner
-CLOCK_DEF ?= $(LAYOUT_DIR)/8_cts.def
-clock-report: $(LAYOUT_DIR)/8_cts.odb
-	LAYOUT_DEF=$(CLOCK_DEF) $(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/clock_report.log \
+# Insertion delay and skew of clk_core at the slow corner, on the routed
+# database with its wires extracted
+clock-report: $(FINAL_DB)
+	LAYOUT_DB=$(FINAL_DB) LAYOUT_ROUTED=1 $(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/clock_report.log \
+	    scripts/clock_report.tcl
+
+# The same on the tree before routing, with estimated wires
+clock-report-cts: $(LAYOUT_DIR)/8_cts.odb
+	LAYOUT_DB=$(LAYOUT_DIR)/8_cts.odb $(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/clock_report_cts.log \
 	    scripts/clock_report.tcl

@@ -70,15 +70,35 @@ set west_from [expr {$west_top + $::env(MACRO_ROWS_HALO_Y)}]
 set_io_pin_constraint -pin_names [dict get $ports left] \
     -region left:[format %.3f $west_from]-[format %.3f $die_h]
 
-# North: centred on the channel between the snapshot SRAMs
+# North: from the pin edge of the committed SRAM, the west one of the
+# pair, which every snapshot beat is written to. Centred on the channel,
+# the pins stood 50 um from that edge, and the placer pulled the port
+# registers away from them toward the SRAM.
 set snap_boxes [lsort -real -index 0 [macro_boxes $::env(SNAP_RAM_MASTER)]]
-set channel_mid [expr {([lindex $snap_boxes 0 2] + [lindex $snap_boxes 1 0]) / 2}]
-set half_span [expr {$::env(SNAP_PIN_SPAN) / 2.0}]
+set snap_from [expr {[lindex $snap_boxes 0 2] + $::env(MACRO_ROWS_HALO_X)}]
 set_io_pin_constraint -pin_names [dict get $ports top] \
-    -region top:[format %.3f [expr {$channel_mid - $half_span}]]-[format %.3f [expr {$channel_mid + $half_span}]]
+    -region top:[format %.3f $snap_from]-[format %.3f [expr {$snap_from + $::env(SNAP_PIN_SPAN)}]]
 
-set_io_pin_constraint -pin_names [dict get $ports right]  -region right:*
-set_io_pin_constraint -pin_names [dict get $ports bottom] -region bottom:*
+set_io_pin_constraint -pin_names [dict get $ports right] -region right:*
+
+# South: the fabric side at the south-west, just east of the level SRAM
+# cluster; scan and the core reset along the whole edge
+set cluster_ux 0
+foreach box [macro_boxes $::env(LEVEL_RAM_MASTER)] {
+    set cluster_ux [expr {max($cluster_ux, [lindex $box 2])}]
+}
+set fabric {}
+set rest {}
+foreach name [dict get $ports bottom] {
+    if {[string match ahb_* $name] || $name in {clk_fab rst_fab_n}} {
+        lappend fabric $name
+    } else {
+        lappend rest $name
+    }
+}
+set_io_pin_constraint -pin_names $fabric \
+    -region bottom:[format %.3f $cluster_ux]-[format %.3f [expr {$cluster_ux + $::env(FABRIC_PIN_SPAN)}]]
+set_io_pin_constraint -pin_names $rest -region bottom:*
 
 # ----------------------------------------------------------------------
 # Clock and placement

@@ -299,3 +299,6 @@ foreach file {scan_chains scan_enable} {
 }
 
 save_stage
+
+# Netlist of the stitched chains, for the shift simulation and equivalence
+write_verilog $::env(LAYOUT_OUT).v

@@ -178,8 +178,11 @@ foreach net [[block] getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
                 lappend high [$net getName]
                 break
             }
@@ -202,24 +205,51 @@ check layers [expr {$settings_ok && [llength $high] == 0}] \
 # Scan chains
 # ----------------------------------------------------------------------
 
-# A net reaches a port directly or through the port's buffer
+# A net reaches a port directly or through the buffers, inverters and
+# delay cells that repair puts in front of it
 proc reaches_port {net port} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return 1
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+    set level [list $net]
+    for {set depth 0} {$depth < 64 && [llength $level] > 0} {incr depth} {
+        set next {}
+        foreach net $level {
+            foreach bterm [$net getBTerms] {
                 if {[$bterm getName] eq $port} {
                     return 1
                 }
             }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [pin_net [$iterm getInst] Y]
+                }
+            }
         }
+        set level $next
     }
     return 0
+}
+
+# The flop whose SI a chain net feeds, directly or through the buffers,
+# inverters and delay cells that repair puts on the net
+proc next_scan_flop {net} {
+    set level [list $net]
+    for {set depth 0} {$depth < 64 && [llength $level] > 0} {incr depth} {
+        set next {}
+        foreach net $level {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return [$iterm getInst]
+                }
+                if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [pin_net [$iterm getInst] Y]
+                }
+            }
+        }
+        set level $next
+    }
+    return ""
 }
 
 # Each chain runs from scan_in[k] to scan_out[k] in one clock domain and
@@ -253,12 +283,7 @@ proc chain_report {} {
             if {[reaches_port $net $out]} {
                 break
             }
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set next [$iterm getInst]
-                }
-            }
+            set next [next_scan_flop $net]
             if {$next eq ""} {
                 lappend problems "chain $chain breaks after [expr {$last eq "" ? "its port" : [$last getName]}]"
                 break

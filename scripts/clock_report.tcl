@@ -4,16 +4,26 @@
 
 source [file dirname [info script]]/../flow/setup.tcl
 read_libraries
-read_def $::env(LAYOUT_DEF)
+if {[info exists ::env(LAYOUT_DB)]} {
+    read_db $::env(LAYOUT_DB)
+} else {
+    read_def $::env(LAYOUT_DEF)
+}
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_wire_models
 set_propagated_clock [all_clocks]
 
-# A routed layout is read with its extracted parasitics; a placed one is
-# estimated, with clock wires priced on the layer of the tree.
+# A routed layout is read with its extracted parasitics, from a SPEF or
+# from its own wires; a placed one is estimated, with clock wires priced
+# on the layer of the tree.
 if {[info exists ::env(LAYOUT_SPEF)]} {
     read_spef $::env(LAYOUT_SPEF)
-    set source "extracted parasitics"
+    set source "parasitics of [file tail $::env(LAYOUT_SPEF)]"
+} elseif {[info exists ::env(LAYOUT_DB)] && [info exists ::env(LAYOUT_ROUTED)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set source "extracted routes"
 } else {
     set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
     estimate_parasitics -placement
