@@ -54,3 +54,25 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_fab_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through a two-flop synchronizer in each domain"
+
+# ----------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ahb_bridge"
+text   = ["default: begin"]
+reason = "fab_state and core_state are reset and are only ever given their three named codes, so the fourth code of each never occurs"
+
+[[coverage.exclude]]
+module = "lane"
+text   = ["default: state_q <= ST_IDLE;"]
+reason = "state_q is reset and is only ever given its five named codes"
+
+[[coverage.exclude]]
+module = "snap_mgr"
+text   = ["phase <= serial_load ? PHASE_STORE_DRAIN : PHASE_FINISH;",
+          "PHASE_STORE_DRAIN: begin",
+          "if (!read_store && !bus_store && !write_store) begin",
+          "if (job_store && job_store_slot == job_index) begin"]
+reason = "a lane asks for a store together with an init or committed load only, and sends an end-set load as a job of its own, so no job both stores to and loads from the end-set SRAM"

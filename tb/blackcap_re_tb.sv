@@ -499,6 +499,7 @@ module blackcap_re_tb;
   endfunction
 
   function automatic void core_observe();
+    int sync_edges;
     core_cycle++;
 
     if (!rst_core_n) begin
@@ -519,18 +520,20 @@ module blackcap_re_tb;
       return;
 
     // Readies rise after the second edge from the release and, with nothing
-    // queued, desc_ready and snap_ready are high after the third.
+    // queued, desc_ready and snap_ready are high after the third. In test
+    // mode the pin bypasses the reset synchronizer, which takes two edges off.
+    sync_edges = test_mode ? 0 : 2;
     if (core_release_samples < 5)
       core_release_samples++;
-    if (core_release_samples <= 2 && (desc_ready !== 1'b0 || lvl_ready !== 1'b0 || snap_ready !== 1'b0))
+    if (core_release_samples <= sync_edges && (desc_ready !== 1'b0 || lvl_ready !== 1'b0 || snap_ready !== 1'b0))
       fail($sformatf("ready high at edge %0d after the core reset: desc %b lvl %b snap %b",
                      core_release_samples, desc_ready, lvl_ready, snap_ready));
-    if (core_release_samples == 3) begin
+    if (core_release_samples == sync_edges + 1) begin
       desc_ready_rose = desc_ready;
       snap_ready_rose = snap_ready;
     end
-    if (core_release_samples == 4 && (!(desc_ready_rose || desc_ready) || !(snap_ready_rose || snap_ready)))
-      fail($sformatf("desc_ready or snap_ready not high by edge 4 after the core reset: %b %b",
+    if (core_release_samples == sync_edges + 2 && (!(desc_ready_rose || desc_ready) || !(snap_ready_rose || snap_ready)))
+      fail($sformatf("desc_ready or snap_ready not high by edge %0d after the core reset: %b %b", sync_edges + 2,
                      desc_ready_rose || desc_ready, snap_ready_rose || snap_ready));
 
     if ($isunknown({desc_ready, lvl_ready, snap_ready, res_valid})) begin

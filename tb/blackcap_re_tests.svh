@@ -94,6 +94,18 @@
         wait_drained(4000, "coded groups");
       end
 
+    // last positions 16 to 23 along strips of 32 samples
+    for (int log2_side = 2; log2_side <= 5; log2_side++)
+      for (int split = 0; split < 2; split++) begin
+        if (split == 0)
+          candidate = make_candidate(SRC_COMMITTED, '0, 5, log2_side, PAT_ZERO, 0, split);
+        else
+          candidate = make_candidate(SRC_COMMITTED, '0, log2_side, 5, PAT_ZERO, 0, split);
+        candidate.fill_band(rng);
+        send(candidate);
+      end
+    wait_drained(4000, "last positions mid-strip");
+
     finish_run();
   endtask
 
@@ -215,6 +227,18 @@
     check_status(8'h01, 8'h03, "after truncated packet");
     ahb_write(ADDR_STATUS, 32'h1);
     check_status(8'h00, 8'h01, "framing error cleared");
+
+    // A 4x4 packet cut after one beat, right behind a full packet, pads its
+    // last word while the header of that packet is still being summed.
+    send(make_candidate(SRC_COMMITTED, '0, 3, 2, PAT_DENSE, 0));
+    truncated = make_candidate(SRC_COMMITTED, '0, 2, 2, PAT_DENSE, 0);
+    truncated.truncate(1);
+    send(truncated);
+    send(make_candidate(SRC_COMMITTED, '0, 2, 3, PAT_DENSE, 0));
+    wait_drained(2000, "short packet cut after one beat");
+    check_status(8'h01, 8'h01, "after short packet cut");
+    ahb_write(ADDR_STATUS, 32'h1);
+    check_status(8'h00, 8'h01, "framing error cleared again");
 
     // init set marked invalid
     ahb_write(ADDR_CTRL, 32'h0);
@@ -689,6 +713,35 @@
     // init candidates see the table as last written
     for (int i = 0; i < 4; i++)
       send(make_candidate(SRC_INIT, '0, 3, 2 + i, PAT_DENSE));
+    wait_drained(3000, "init candidates after the fabric resets");
+
+    // --- both resets in test mode, where the pins bypass the synchronizers
+    test_mode = 1'b1;
+    wait_core(4);
+    core_reset_request = 1'b1;
+    fab_reset_request  = 1'b1;
+    send_each_source();
+    wait_core(10);
+    first_access = ahb_read_item(ADDR_CORE_RST);
+    first_access.check_data  = 1'b1;
+    first_access.expect_data = 32'h1;
+    first_access.expect_mask = 32'h1;
+    ahb_q.push_back(first_access);
+    @(posedge clk_core);
+    core_reset_request = 1'b0;
+    fab_reset_request  = 1'b0;
+    ahb_wait_done(first_access);
+    pending = ahb_read_item(ADDR_ID, EXPECT_EITHER);
+    ahb_q.push_back(pending);
+    wait_fab(10);
+    ahb_wait_done(pending);
+    test_mode = 1'b0;
+    ahb_check(ADDR_ID, ID_VALUE, '1);
+    wait_drained(3000, "descriptors after the test-mode resets");
+    send_snapshot_and_wait(2);
+    check_status(8'h18, 8'hF8, "snapshot after the test-mode resets");
+    for (int i = 0; i < 4; i++)
+      send(make_candidate(SRC_COMMITTED, '0, 2 + i, 3, PAT_MIXED));
     finish_run();
   endtask
 
@@ -834,9 +887,31 @@
       end
       ahb_wait_done(transfer);
       ahb_check(ADDR_ID, ID_VALUE, '1);
+
+      // A core reset while the next transfer still waits for the last
+      // acknowledge to fall. The core never saw that transfer, so it ends
+      // with ERROR.
+      ahb_q.push_back(ahb_write_item(12'(ADDR_INIT + 4 * 30), 32'h3C2D_1E0F));
+      transfer = ahb_read_item(ADDR_ID, EXPECT_ERROR);
+      ahb_q.push_back(transfer);
+      while (ahb_data != transfer)
+        @(posedge clk_fab);
+      core_reset_request = 1'b1;
+      ahb_wait_done(transfer);
+
       @(posedge clk_core);
       core_period_ns = nominal_ns;
       wait_core(3);
+      core_reset_request = 1'b0;
+      wait (rst_core_n);
+      transfer = ahb_read_item(ADDR_ID, EXPECT_EITHER);
+      ahb_q.push_back(transfer);
+      wait_fab(10);
+      ahb_wait_done(transfer);
+      ahb_check(ADDR_ID, ID_VALUE, '1);
+      ahb_check(ADDR_CORE_RST, 32'h1, 32'h1);
+      ahb_check(12'(ADDR_INIT + 4 * 30), 32'h0, '1);
+      ahb_write(ADDR_CORE_RST, 32'h1);
     end
 
     // while the core is in reset, only CORE_RST answers
@@ -920,6 +995,15 @@
       if (result_tag[last - 3 + lane] != int'(group[lane].desc.tag))
         fail($sformatf("held result %0d has tag 0x%04h, expected 0x%04h", lane,
                        result_tag[last - 3 + lane], group[lane].desc.tag));
+
+    // Candidates without a start set finish at once. With res_ready low,
+    // each lane holds two results and a third waits until one is taken.
+    res_hold = 1'b1;
+    for (int i = 0; i < 14; i++)
+      send(make_candidate(SRC_RESERVED, '0, 2, 3, PAT_DENSE, 0));
+    wait_core(400);
+    res_hold = 1'b0;
+    wait_drained(400, "held results without a start set");
 
     finish_run($sformatf(" spreads%s together=%0d", spreads, together));
   endtask

@@ -239,6 +239,32 @@ package re_tb_pkg;
       end
     endfunction
 
+    // Levels only at positions 16 to 23 along the 32-sample side of every
+    // strip, so that each strip's last position lies in that prefix group.
+    function void fill_band(input tb_random rng);
+      int strips;
+      int strip_width;
+      int strip_height;
+      int along;
+      int across;
+      foreach (levels[i])
+        levels[i] = '0;
+      strips       = strip_count();
+      strip_width  = desc.split_vertical ? width / strips : width;
+      strip_height = desc.split_vertical ? height : height / strips;
+      for (int strip = 0; strip < strips; strip++)
+        for (int n = rng.range(1, 4); n > 0; n--) begin
+          along = rng.range(16, 23);
+          if (desc.split_vertical) begin
+            across = strip * strip_width + rng.range(0, strip_width - 1);
+            set_level(across, along, signed_value(rng, moderate(rng)));
+          end else begin
+            across = strip * strip_height + rng.range(0, strip_height - 1);
+            set_level(along, across, signed_value(rng, moderate(rng)));
+          end
+        end
+    endfunction
+
     function void copy_levels(input tb_candidate other);
       levels = other.levels;
     endfunction
