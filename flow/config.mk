@@ -124,7 +124,11 @@ export CTS_TRUNK_LAYERS     = M6 M7
 export CTS_TRUNK_RULE       = trunk_2w2s
 export FABRIC_CLOCK_PIN     = clk_fab
 export CTS_WIRE_LAYER       = M5
-export CTS_BUFFERS          = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# Tree buffers, the last one at the root. With BUFx8 among them the leaves
+# drove long wires at 40 to 50 ps a level, and skew at the estimate was
+# 61.7 ps against 25.4 ps without.
+export CTS_BUFFERS          = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW         = 40
 export CTS_WIDE_GATE        = ICGx4_ASAP7_75t_SL
 export CTS_WIDE_GATE_SINKS  = 100

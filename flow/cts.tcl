@@ -81,7 +81,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
         set x $tap_x
         set y [expr {$edge_y + $along - $east}]
     }
-    set buffer [odb::dbInst_create [block] $trunk_master clk_core_trunk_$stage]
+    set buffer [odb::dbInst_create [block] $trunk_master clk_core_trunk_buffer_$stage]
     $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
     lappend trunk_buffers $buffer
@@ -217,7 +217,7 @@ foreach iterm $memories {
     } else {
         set x [expr {[$box xMin] - [dbu $::env(MACRO_ROWS_HALO_X)] - [$memory_buffer getWidth]}]
     }
-    set buffer [odb::dbInst_create [block] $memory_buffer clk_core_memory_$index]
+    set buffer [odb::dbInst_create [block] $memory_buffer clk_core_memory_buffer_$index]
     $buffer setLocation $x $memory_y
     $buffer setPlacementStatus PLACED
     set pin_net [odb::dbNet_create [block] clk_core_memory_$index]

@@ -73,7 +73,7 @@ foreach path $paths {
     lassign [$iterm getAvgXY] found x y
     for {set cell 0} {$cell < $cells} {incr cell} {
         insert_buffer -buffer_cell $delay_master -load_pins [list $pin] \
-            -location [list [microns $x] [microns $y]] -buffer_name eco_hold -net_name eco_hold
+            -location [list [microns $x] [microns $y]] -buffer_name eco_hold_cell -net_name eco_hold_net
         incr inserted
     }
     $load setDoNotTouch $untouched

@@ -28,6 +28,22 @@ if {[llength $floating] > 0} {
     error "[llength $floating] supply pins unconnected, such as [lindex $floating 0]"
 }
 
+# A netlist reader keeps cells and wires in one name space, so no cell
+# may carry the name of a net.
+set nets [dict create]
+foreach net [[block] getNets] {
+    dict set nets [$net getName] 1
+}
+set clashes {}
+foreach inst [[block] getInsts] {
+    if {[dict exists $nets [$inst getName]]} {
+        lappend clashes [$inst getName]
+    }
+}
+if {[llength $clashes] > 0} {
+    error "[llength $clashes] cells named like a net, such as [lindex $clashes 0]"
+}
+
 # ----------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------

@@ -59,7 +59,7 @@ $(eval $(call layout_stage,6_place,5_columns,flow/place.tcl, \
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE 1_floorplan 2_scan 3_pins 4_pdn 5_columns 6_place floorplan place \
-        layout-image check-floorplan check-columns route-check clock-report-cts
+        layout-image doc-image check-floorplan check-columns route-check clock-report-cts
 FORCE:
 
 floorplan: 4_pdn
@@ -95,6 +95,10 @@ layout-image: $(FINAL_DB)
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/image.log 2>&1
 	LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(REPORT_DIR)/final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/image.tcl >> $(LAYOUT_DIR)/image.log 2>&1
+
+# The README's picture, made small from the routed one
+doc-image: layout-image
+	convert $(REPORT_DIR)/final.png -resize 900x -colors 128 doc/layout_routed.png
 
 # ----------------------------------------------------------------------
 # Scan stitching and clock tree

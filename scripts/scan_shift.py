@@ -212,8 +212,8 @@ class Tracer:
             self.roots[step] = root
         return root
 
-    # Walk back from scan_out through SI pins to scan_in. Buffers and
-    # inverters that repair put between the flops are crossed.
+    # Walk back from scan_out through SI pins to scan_in. Buffers, delay
+    # cells and inverters that repair put between the flops are crossed.
     def chain(self, index):
         start = self.netlist.net("scan_in[%d]" % index)
         net = self.netlist.net("scan_out[%d]" % index)
@@ -232,7 +232,7 @@ class Tracer:
                 flops.append(inst)
                 inversions += 1
                 net = self.pin_net(inst, "SI")
-            elif cell.startswith("BUF"):
+            elif cell.startswith(("BUF", "HB")):
                 net = self.pin_net(inst, "A")
             elif cell.startswith("INV"):
                 inversions += 1
