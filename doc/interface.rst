@@ -70,7 +70,8 @@ constraints. Scan chains 0 to 23 are clocked by ``clk_core`` and chain 24
 by ``clk_fab``. In the func mode ``test_mode`` and ``scan_en`` are held at
 0, ``scan_in`` is ignored and ``scan_out`` carries no meaning. The
 AHB-Lite inputs ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
-accepted and have no effect.
+accepted and have no effect. A transfer is marked by ``ahb_htrans[1]``
+alone, so SEQ is taken as NONSEQ and BUSY is answered as IDLE.
 
 ----------------------
 2  Stream handshakes

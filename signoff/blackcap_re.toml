@@ -76,3 +76,26 @@ text   = ["phase <= serial_load ? PHASE_STORE_DRAIN : PHASE_FINISH;",
           "if (!read_store && !bus_store && !write_store) begin",
           "if (job_store && job_store_slot == job_index) begin"]
 reason = "a lane asks for a store together with an init or committed load only, and sends an end-set load as a job of its own, so no job both stores to and loads from the end-set SRAM"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and answers IDLE and BUSY alike, so htrans[1] alone decides; burst type, protection and lock have no effect (Blackcap-RE Interface Specification, section 1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[7]", "ahb_hwdata[15]", "ahb_hwdata[23]", "ahb_hwdata[31]"]
+reason = "each byte of an INIT write carries one 7-bit initial state, so the top bit of each byte is not stored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]",
+          "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]",
+          "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]",
+          "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]",
+          "desc_data[62]", "desc_data[63]"]
+reason = "bits 63 to 42 of the descriptor are reserved and ignored"
