@@ -50,6 +50,33 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ----------------------------------------------------------------------
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.fab_req", "u_ahb_bridge.core_ack", "u_ahb_bridge.core_down"]
+reason = "the bridge's four-phase request and acknowledge, and the core-reset flag, each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.hold_write", "u_ahb_bridge.hold_addr", "u_ahb_bridge.hold_wdata"]
+to     = ["u_ahb_bridge.req_write", "u_ahb_bridge.req_addr", "u_ahb_bridge.req_wdata"]
+reason = "the fabric side holds direction, address and write data while its request is high; the core side loads them only once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.answer_rdata", "u_ahb_bridge.answer_error"]
+to     = ["u_ahb_bridge.fab_rdata", "u_ahb_bridge.fab_error"]
+reason = "the core side holds read data and error while its acknowledge is high; the fabric side loads them only once its synchronized acknowledge is seen"
+
+# The synchronized core reset also reaches ends that are no register: the
+# clock gates' enables, the SRAMs' pins and the ready outputs. It is
+# released on clk_core and asserted asynchronously, as specified.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["*.u_icg", "*.u_ram", "lvl_ready", "desc_ready", "snap_ready"]
+modes  = ["func"]
+reason = "the clock gates latch their enable while the clock is high, so an assertion cannot cut a pulse; the ready outputs drop at once so that no transfer is taken in reset; an SRAM write under way when the reset asserts may be cut, which the specification leaves open"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_fab_n"]
 modes  = ["func"]
