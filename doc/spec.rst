@@ -720,7 +720,11 @@ reset.
 asynchronously. Each is released through a two-flop synchronizer
 (``reset_sync``) in the domain that it resets. All flops other than the
 synchronizer flops have a synchronous reset or none, because the ASAP7 scan
-flops have no reset pin.
+flops have no reset pin. In test mode the reset pin drives the reset in
+place of the synchronizer. That choice is one instantiated AND-OR cell, so
+that with ``test_mode`` low no path leads from the pin to the reset logic
+other than through the synchronizer. Synthesized from a multiplexer, it
+had gained a consensus term that kept such a path.
 
 A core reset alone clears the lanes, the descriptor queue, the writer, the
 validity of all committed buffers and slots, the slot table, the generation
@@ -777,20 +781,19 @@ sketched below (not to scale).
 
 ::
 
-    north edge: snap_* pins over the middle
+    north edge: snap_* pins from the committed SRAM's pin edge eastward
     +--------------------------------------------------------------------------+
-    | level    |           |    [committed SRAM]  snap_mgr  [end-set SRAM]     |
-    | SRAMs    |           |                 reg_bank                          |
-    | (8, MY)  |           | lane 3  seq, tpl | ctx columns | cost, comb       |
-    |          | cb_writer | lane 2  seq, tpl | ctx columns | cost, comb       |
-    |          |           |                                        res_arb    |
+    | level    |  [committed SRAM]   snap_mgr, reg_bank      [end-set SRAM]    |
+    | SRAMs    |           | lane 3  seq, tpl | ctx columns | cost, comb       |
+    | (8, MY)  |           | lane 2  seq, tpl | ctx columns | cost, comb       |
+    |          | cb_writer |                                        res_arb    |
     |          |           | lane 1  seq, tpl | ctx columns | cost, comb       |
     |          |           | lane 0  seq, tpl | ctx columns | cost, comb       |
-    | ahb_slave                                                                |
+    |     ahb_slave                                                            |
     +--------------------------------------------------------------------------+
     clk_core at the south-west corner
     west edge: lvl_*, desc_*        east edge: res_*
-    south edge: ahb_*, clk_fab, resets, scan, test
+    south edge: ahb_*, clk_fab and rst_fab_n at the west end, resets, scan, test
 
 The regions are placed as follows.
 
@@ -798,17 +801,32 @@ The regions are placed as follows.
   most three (126 um tall), at MY so that their pin edges face east, with
   routing channels between the columns. ``cb_writer`` lies east of the
   cluster, next to the west pins.
-* The lanes are horizontal bands, lane 0 in the south. Each band holds its
-  sequencer and template unit in the west, its context columns in the middle
-  and its cost and combiner units in the east.
-* The two snapshot SRAMs sit on the north edge above the middle of the
-  bands. The west one is placed at MY and the east one at R0, so that their
-  pin edges face each other across a channel that holds ``snap_mgr``.
-  ``reg_bank`` lies beside them. The load bus and the store data of each
-  lane run south across the bands to the head and tail words of the
-  context columns.
+* The lanes are horizontal bands over the full core height, lane 0 in the
+  south. Each band holds its sequencer and template unit in the west, its
+  context columns in the middle and its cost and combiner units in the
+  east.
+* The two snapshot SRAMs stand at the two north corners of the lane area.
+  The committed SRAM is placed at MY, 12 um east of the level SRAM cluster,
+  and the end-set SRAM at R0 in the north-east corner of the core, so that
+  their pin edges face each other across the channel between them, which
+  holds ``snap_mgr`` and ``reg_bank``. The ``snap_*`` pins start at the
+  committed SRAM's pin edge, since every snapshot beat is written there. The
+  load bus and the store data of each lane run south from the middle of the
+  channel to the head and tail words of the context columns.
 * ``res_arb`` lies at the middle of the east edge, and the AHB slave at the
-  south-west, near ``clk_fab``.
+  south-west, next to its pins just east of the level SRAM cluster.
+
+The snapshot SRAMs were first planned side by side above the middle of the
+bands. The bands then lost a third of their height over the context
+columns, and the global route after placement overflowed there on the
+horizontal layers (run R07). At the corners, the context block of
+lane 3, which stands between the two SRAMs, must fit the channel. The
+channel is 134.9 um wide, from 137.7 um to 272.6 um. The block holds 80
+context columns (eight words of ten on the longer tier) and the two
+accumulator columns at a pitch of 1.512 um, or 124.0 um, and taps in the
+rows push some columns by a few sites, so the last column ends 0.3 um
+inside the channel. The column script stops with an error when a column
+does not fit.
 
 All SRAMs are placed at R0 or MY and are never rotated. Their signal pins
 are on M4 along the 42 um or 46.8 um edge, and M4 runs horizontally, so a
@@ -818,9 +836,10 @@ where vias on neighbouring pins stand closer than the cut spacing.
 
 The context states of each lane are placed by script in bit-sliced columns,
 one column per context with bit 0 at the bottom, in the bit order of the
-update adders. The columns of a lane are laid out in two tiers as a loop
+update adders, at a pitch of 1.512 um (the 1.35 um scan flop and three
+sites). The columns of a lane are laid out in two tiers as a loop
 of the 15 words of the shift chain, with the head word and the tail word
-under the snapshot channel, so that each chain step moves one word sideways
+under the middle of the snapshot channel, so that each chain step moves one word sideways
 or one tier up or down and each array of the position pipeline keeps its
 contexts in one patch. The cost accumulator of each lane is one 41-bit
 column in adder order (low 24 bits, carry, high 16 bits), beside the

@@ -25,6 +25,10 @@ export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # ----------------------------------------------------------------------
 
 export CORE_UTILIZATION = 63
+
+# The outline frozen at RTL freeze: 555 rows, a core of 304.02 um by
+# 149.85 um and a die of 308.34 um by 154.17 um (run R15)
+export FROZEN_CORE_ROWS = 555
 export CORE_ASPECT      = 2
 export CORE_MARGIN      = 2.16
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_R
@@ -150,6 +154,12 @@ export ECO_HOLD_MARGIN           = 5
 export ECO_HOLD_CELL             = HB1xp67_ASAP7_75t_R
 export ECO_HOLD_CELL_FAST_PS     = 13
 export ECO_HOLD_CELL_SLOW_PS     = 35
+
+# Delay cells in front of each reset synchronizer stage, for the removal
+# check of the shift mode: 67 ps at SS and 47 ps at FF to make up, at
+# about 28 and 15 ps a cell
+export ECO_RESET_PINS            = u_core_reset.stage*/SETN u_fab_reset.stage*/SETN
+export ECO_RESET_CELLS           = 5
 export DETAILED_ROUTE_ITERATIONS = 64
 
 # ----------------------------------------------------------------------

@@ -86,6 +86,32 @@ close $file
 if {[llength $left] > 0} {
     puts "[llength $left] ends left, setup cannot pay (eco_hold_left.rpt)"
 }
+# ----------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------
+
+# A reset pin's removal at its synchronizer is timed only in the shift
+# mode, against the tester's clock, where it missed by up to 67 ps at SS
+# and 47 ps at FF (run R17). The func constraints drop that check, so the
+# repair above cannot see it, and each synchronizer stage gets a fixed
+# chain of delay cells in front of its set pin instead.
+set reset_cells 0
+foreach pattern $::env(ECO_RESET_PINS) {
+    set pins [get_pins $pattern]
+    if {[llength $pins] == 0} {
+        error "no reset pin matches $pattern"
+    }
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        for {set cell 0} {$cell < $::env(ECO_RESET_CELLS)} {incr cell} {
+            insert_buffer -buffer_cell $delay_master -load_pins [list $pin] \
+                -location [list [microns $x] [microns $y]] -buffer_name eco_reset_cell -net_name eco_reset_net
+            incr reset_cells
+        }
+    }
+}
+puts "$reset_cells delay cells in front of the reset synchronizers"
+
 detailed_placement
 check_placement -verbose
 

@@ -60,6 +60,11 @@ set total [expr {$cell_area + $scan_area + $tap_allowance + $macro_area}]
 set core_target [expr {$total / $utilization}]
 set core_h [expr {(-2 * $margin + sqrt(4 * $margin * $margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
 set rows   [expr {round($core_h / $row_height)}]
+
+# From RTL freeze on, the outline stays as frozen, whatever the netlist.
+if {$::env(FROZEN_CORE_ROWS) ne ""} {
+    set rows $::env(FROZEN_CORE_ROWS)
+}
 set core_h [expr {$rows * $row_height}]
 set die_h  [expr {$core_h + 2 * $margin}]
 set sites  [expr {round(($aspect * $die_h - 2 * $margin) / $site_width)}]

@@ -22,7 +22,21 @@ module reset_sync (
   end
 
   // The pin drives the reset directly in test mode so that scan
-  // capture can control it.
-  assign rst = test_mode ? !rst_n : stage[1];
+  // capture can control it. The bypass is a kit cell, because synthesis
+  // built it with a consensus term through which the pin still reached
+  // the reset logic with test_mode low.
+  logic rst_pin;
+  logic functional;
+
+  assign rst_pin    = !rst_n;
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin),
+    .B1 (functional),
+    .B2 (stage[1]),
+    .Y  (rst)
+  );
 
 endmodule
