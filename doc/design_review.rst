@@ -13,7 +13,9 @@ show with a failing case. A second review of the fixed plan found six more
 cases (SR-1 to SR-6). The changed design, with its word shift chain, its
 binding in the cycle after acceptance and its snapshots that take effect at
 the handshake of the 15th beat, was reviewed again in the same way, and its
-cases are RR-1 to RR-16. All fixes are part of the Blackcap-RE
+cases are RR-1 to RR-16. The move of the snapshot SRAMs to the north
+corners of the lane area was reviewed in the same way, by trial layouts,
+and its cases are FR-1 to FR-4. All fixes are part of the Blackcap-RE
 Specification and the Blackcap-RE Interface Specification.
 
 The findings are listed below. The last column names the testbench run or
@@ -258,8 +260,8 @@ yet.
 |        | done.                           |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | RR-13  | The pin pitches, the scan chain | low      | Taken from the latest        | floorplan check in CI,       |
-|        | length and the utilization were |          | placement (die 308.88 um x   | except the scan chains,      |
-|        | figures of the plan or of an    |          | 154.44 um, 62.88% at         | which are not stitched yet   |
+|        | length and the utilization were |          | placement (die 308.34 um x   | with the scan chains since   |
+|        | figures of the plan or of an    |          | 154.17 um, 62.86% at         | run R15                      |
 |        | earlier placement.              |          | floorplan) and from the      |                              |
 |        |                                 |          | netlist (chains of about     |                              |
 |        |                                 |          | 1,240 flops).                |                              |
@@ -284,6 +286,37 @@ yet.
 |        |                                 |          | coefficient to the edge      |                              |
 |        |                                 |          | after which ``res_data``     |                              |
 |        |                                 |          | holds the result.            |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| FR-1   | With the committed channel of   | high     | The channel to the level     | the column stage of the flow |
+|        | 20 um and a column pitch of     |          | SRAM cluster is 12 um and    | in CI.                       |
+|        | 1.62 um, the context block of   |          | the pitch 1.512 um, which    |                              |
+|        | lane 3 (80 columns and two      |          | fits with 0.3 um to spare.   |                              |
+|        | accumulator columns) needs      |          | The specification derives    |                              |
+|        | 129.6 um between the corner     |          | the fit, and the column      |                              |
+|        | SRAMs, which leave 123.0 um,    |          | script stops with an error   |                              |
+|        | and the column script stops.    |          | when a column does not fit.  |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| FR-2   | The end-set SRAM joined a       | high     | Each SRAM gets a leaf buffer | the clock report on the      |
+|        | register leaf 73 um away by one |          | of its own beside its clock  | routed database (run R13).   |
+|        | wire, so its clock came 82 ps   |          | pin, fed from one level      |                              |
+|        | after the earliest register     |          | above the nearest register   |                              |
+|        | (skew limit 60 ps), with a 151  |          | leaf.                        |                              |
+|        | ps slew, and 15 of the 20 worst |          |                              |                              |
+|        | hold paths ended at its inputs. |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| FR-3   | The snap_* pins stayed centred  | medium   | The snap_* pins start at the | sign-off timing of the ports |
+|        | on the channel while the        |          | pin edge of the committed    | (run R17).                   |
+|        | committed SRAM moved west, so   |          | SRAM, to which every         |                              |
+|        | the port registers stood 48 um  |          | snapshot beat is written.    |                              |
+|        | (median) from their pins and    |          |                              |                              |
+|        | the slack of snap_valid into    |          |                              |                              |
+|        | the queue enable fell to +1.2   |          |                              |                              |
+|        | ps.                             |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| FR-4   | 2,004 overflowing tracks        | low      | None needed: the detailed    | run R13, detailed routing.   |
+|        | remained after placement, most  |          | router finished with no      |                              |
+|        | between the south edges of the  |          | violation.                   |                              |
+|        | two SRAMs.                      |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 
 The reviewers also recomputed the throughput of dense 16x16 candidates as

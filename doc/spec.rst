@@ -774,8 +774,8 @@ Capture is timed by the func constraints.
 
 The outline is a 2:1 rectangle, long east to west, sized for 63%
 utilization of cells, taps and macros over the core. It is sized from the
-synthesized netlist (section 7), and the latest placement has a die of
-308.88 um by 154.44 um. The outline is fixed at RTL freeze. The regions
+synthesized netlist (section 7). It was fixed at RTL freeze at a die of
+308.34 um by 154.17 um, with a core of 555 rows (149.85 um) by 304.02 um. The regions
 follow the data flow, which runs from west to east in each lane, as
 sketched below (not to scale).
 
@@ -863,7 +863,7 @@ The pins are placed by edge as the table below shows.
 |             | ``clk_core`` at the south-west corner            |             |             |
 +-------------+--------------------------------------------------+-------------+-------------+
 
-The pitch is the length of the die edge (308.88 um or 154.44 um) divided
+The pitch is the length of the die edge (308.34 um or 154.17 um) divided
 by the pin count. Signals route on M1
 to M7, and M8 and M9 carry power.
 
@@ -984,10 +984,11 @@ total                                              28,802 um²
 core at 63%                                        45,717 um²
 =================================================  =============
 
-In whole rows and sites the core is 304.56 um by 150.12 um (556 rows of
-5,640 sites), and with a margin of 2.16 um on each side the die is
-308.88 um by 154.44 um. The utilization at floorplan is 62.88%, counted
-with the taps as placed. A column of three level SRAMs is 126 um tall,
+In whole rows and sites the core is 304.02 um by 149.85 um (555 rows of
+5,630 sites), and with a margin of 2.16 um on each side the die is
+308.34 um by 154.17 um. The utilization at floorplan is 62.86%, counted
+with the taps as placed, for the netlist at RTL freeze, and 62.72% after
+the change to the reset bypass. A column of three level SRAMs is 126 um tall,
 which leaves 24 um of the core height.
 
 **Port budgets.** The margin inside the block is the period less the

@@ -35,6 +35,22 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R10  | 0d837a4    | clock tree| -509 |-22180| -48  |          |      |        | r05_clock_tree.rst            |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R11  | 0d9c6fa    | placement | 0    | 0    |      | 2.0%     |      | 29176  | r06_routing.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R12  | (tree)     | routing   |      |      | -35  |          | 5    |        | r06_routing.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R13  | (tree)     | ECO       | 0    | 0    | -0.5 |          | 0    |        | r06_routing.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R14  | (tree)     | sign-off  |      |      |      |          |      |        | r06_routing.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R15  | 39e07f0    | ECO       | 0    | 0    | -0.2 | 3.5%     | 0    |        | r06_routing.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R16  | 39e07f0    | sign-off  |      |      |      |          |      |        | r07_signoff.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R17  | 3ea8bb8    | sign-off  | 0    | 0    | -67  |          | 0    |        | r07_signoff.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R18  | 8f54c8a    | ECO       | 0    | 0    | -0.6 |          | 0    |        | r07_signoff.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in
@@ -42,6 +58,23 @@ R02, +18 ps in R04, +20 ps in R05 and +13 ps in R07). Overflow is the share of t
 demand exceeds the detailed router's capacity, from the congestion estimate
 run after placement. R10's setup miss lies entirely on the scan ports'
 func-mode budgets, since changed; its hold figure is at FF before repair.
+From R12 on, slack and hold are on extracted routes: the project's own
+extraction for R12 to R15 and R18, and the sign-off command's for R17,
+whose hold figure is the reset pins' removal in the shift mode (func hold
+at FF is +5.1 ps). DRC counts the router's violations.
 "(tree)" marks a run of a working tree between commits,
 kept because it decided something; its figures are not reproducible from a
 commit.
+
+RTL freeze
+==========
+
+The RTL was frozen with LANES = 4 as it stood since commit e970a0e, at
+117,422 synthesized cells (29,666 registers, 26,121 um2; runs R06 and
+R15). The outline that 63% utilization gives with that netlist is a die of
+308.34 um by 154.17 um (47,537 um2) with a core of 304.02 um by 149.85 um
+in 555 rows, and the floorplan holds it from then on (FROZEN_CORE_ROWS in
+the flow settings). The one change after freeze, the reset synchronizer's
+bypass as an instantiated cell in commit 8f54c8a, answers the crossing
+check of run R17 and leaves 116,559 cells at 62.72% in the same outline
+(run R18).

@@ -33,7 +33,7 @@ gates, and ideal clocks.
 | die over routing capacity     | congested          | 32%, peak 227%     |
 +-------------------------------+--------------------+--------------------+
 
-The placed timing meets the milestone's bound of -35 ps with margin. The
+The placed timing meets the placement bound of -35 ps with margin. The
 worst R04 path runs from the writer's group shape register to its scan
 index register (``u_cb_writer.scan_index[15]``), 17 cells at 646 ps of
 arrival against 663 ps required.

@@ -15,45 +15,76 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-![Placed layout of blackcap_re](doc/layout_placed.png)
+![Routed layout of blackcap_re](doc/layout_routed.png)
 
-The placed layout of commit d3abcff (run R07), drawn from its DEF by
-`flow/image.tcl`: the level SRAMs in three mirrored columns on the west
-edge, the snapshot pair on the north edge, and the four lanes' context
-columns in the middle. Not signed off: the clock tree, routing and the
-sign-off run are still to come.
+The routed layout of run R15 (commit 39e07f0), drawn from its final DEF by
+`make doc-image`: the level SRAMs in three mirrored columns on the west
+edge, the snapshot pair at the two north corners of the lanes, and the
+four lanes' context columns in the middle under the channel between them.
+The block is routed on M2 to M7 with no router violation. The whole
+sign-off run R17 (commit 3ea8bb8, same layout) had judged every check but
+one at hand-in: its rtl check was still running after two hours, so it
+has given no verdict and recorded no `runs/signoff.csv` yet. Its misses
+and their fixes are in [runs/r07_signoff.rst](runs/r07_signoff.rst).
+The design is not signed off.
 
-The figures below come from commit d3abcff (runs R06 and R07 in
-[runs/](runs/README.rst)) and from the testbench through the sign-off
-command at commit e970a0e. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and the specification's uncertainty, after placement
-with ideal clocks; the first clock tree (R10, commit 0d837a4) is a stage
-outside the CI flow so far.
+The figures below come from run R15 (the project's own checks on that
+layout) and run R17 (the whole sign-off run), and from the testbench
+through the sign-off command. Commit 8f54c8a then changes the reset
+bypass in the RTL, the hold ECO and the frozen outline (run R18); its
+layout passes the project's own checks and the sign-off crossing and
+structure checks, and has not had a whole sign-off run. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, and hold at the fast corner (FF), on extracted routes.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS | 709 ps | worst slack +12.6 ps after placement, TNS 0 (R07) | met at placement; not signed off |
-| Fabric clock | 2.5 ns | met after placement (R07) | met at placement |
-| Constraints, both modes | func and shift | sdc, constrained and exceptions pass in the early sign-off run on the placed DEF | open until routed |
-| Insertion delay, skew of clk_core | 380 ps, 60 ps | 480.8 ps, 53.2 ps on a first tree after placement (R10) | open |
-| Hold at FF | met | -48.3 ps before repair (R10) | open |
-| SLVT share | at most 28% | 4.2% of cells (R07, `scripts/check_vt.py`) | met at placement |
+| Core clock, setup at SS | 709 ps | worst slack +137.9 ps in func, +3.88 ns in shift (R17) | met |
+| Hold at FF | met | +5.1 ps in func at FF (R17); the reset pins' removal in shift misses by 47 to 67 ps at all corners (R17), fixed in R18 but not yet re-run | open |
+| Fabric clock | 2.5 ns | met in the same runs | met |
+| Constraints, both modes | func and shift | exceptions, constrained and clocks pass; the sdc check fails on the scan ports' func-mode budgets, which no limit entry stated (R17), stated for R18 but not yet re-run | open |
+| Insertion delay, skew of clk_core | 380 ps, 60 ps | 259.3 ps, 52.3 ps on the extracted routes (R15, `make clock-report`) | met |
+| SLVT share | at most 28% | 6.4% of 133,541 cells (R15, `make check-vt`) | met |
 | Latency, last read to result | at most 12 cycles | 9 alone, 12 with four lanes together (RTL assertion, latency run) | met in simulation |
 | Throughput, dense 16x16 | at most 72 cycles | 72 (workload run) | met, no margin |
-| Outline | 2:1 at 63% | 308.34 x 154.17 um, 62.88% (R07) | met |
-| Routing layers, IR drop | M1-M7, 2% | global route overflows on 15.7% of the die (R07); IR not run | open |
-| Column displacement | within 1 um | 0.000 um for all scripted flops after placement (R07) | met at placement |
-| Cell count | about 84,000 | 117,422 synthesized (R06), over the 112,000 ceiling | open |
-| Testbench | passes | 9 of 9 runs pass (sign-off bench check) | met |
+| Outline | 2:1 at 63% | 308.34 x 154.17 um, 62.86% at the floorplan (R15) | met, frozen |
+| Routing layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no router violation (R15); the routing check passes, no opens, shorts or markers (R17) | met |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.63% on VDD and 1.94% on VSS at TT, fed at the 14 M9 pin shapes of each rail (R17) | met |
+| Column displacement | within 1 um | 0.000 um for all 14,188 scripted flops on the routed database (R15) | met |
+| Cell count | about 84,000 placed | 117,422 synthesized (R06), 133,541 placed (R15) | over the estimate |
+| Testbench | passes | 9 of 9 runs pass | met |
+| Coverage | 90% of lines and branches | 100% of 1,775 lines and 724 branches | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | met |
+| Scan | every chain shifts | 25 chains of 29,662 flops shift (R15, `make scan-shift`) | met |
+| Equivalence | final netlist equals RTL | proved with scan held off (R15 and R18, `make equiv`; equiv check of R17) | met |
+| Clock-domain crossings | every crossing synchronized or qualified | the bridge's pass; the core reset fails through a consensus term of the synthesized test-mode bypass (R17); all six items pass on R18's layout | met on R18, not yet in a whole run |
+| Slew and capacitance | Liberty's limits | three delay cells of the hold ECO over the 0.32 ns slew limit, worst 0.367 ns (R17) | open |
+| DRC, LVS | no class of error beyond a stock block's | pass, DRC on 100 of the die's 496 windows (R17) | met |
 | Netlist after reset, four states | no unknown control output | none unknown in 600 cycles (`make xprop`, synthesized netlist) | met on the synthesized netlist |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 18 of 20 caught (R09) | met |
 
 What is closed: the specification, the reference model, the RTL at full
-size with `LANES = 4`, the self-checking testbench, the constraints of both
-modes, synthesis and placement on the designed floorplan with placed
-timing met. What is open: the clock tree (first tree misses insertion), scan chains in the CI flow, routing (the
-global route still overflows), hold, IR drop, GDS, the whole sign-off run
-and the cell count over the ceiling. The design is not signed off.
+size with `LANES = 4`, the self-checking testbench with full coverage, the
+constraints of both modes, synthesis, the floorplan, scan stitching, the
+clock tree within its insertion and skew limits, routing on M1 to M7 with
+no router violation, the hold ECO, fill, GDS, DRC, LVS, IR drop, power and
+the project's own checks. What is open is listed in `signoff/pending`: the
+reset pins' removal in the shift mode, the scan ports' func-mode budgets,
+three slew misses at ECO cells, the reset crossing (each fixed or stated
+after R17 but not yet confirmed by a whole sign-off run, apart from the
+crossing check), one end 0.6 ps short of hold on the project's own
+extraction, and the cell count over the plan's estimate.
+
+## RTL freeze
+
+The RTL was frozen with `LANES = 4` as it stood since commit e970a0e:
+117,422 synthesized cells (29,666 registers, 26,121 um2, runs R06 and
+R15), and an outline of 308.34 um by 154.17 um (47,537 um2 of die, core
+304.02 um by 149.85 um, 555 rows) that 63% utilization gives with that
+netlist. The outline is fixed from here on (`FROZEN_CORE_ROWS`), and later
+RTL changes need a reason from a report, a review or a failing test. One
+such change followed, called for by the crossing check of R17: the reset
+synchronizer's test-mode bypass is an instantiated AND-OR cell (116,559
+synthesized cells, 62.72% utilization in the frozen outline, run R18).
 
 ## Layout of the repository
 
@@ -66,7 +97,7 @@ and the cell count over the ceiling. The design is not signed off.
 | tests/ | model checks, unit benches and hand-worked cases |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | layout scripts and settings by stage |
-| scripts/ | floorplan, column and cell-count checks |
+| scripts/ | checks of the layout, the clock, the scan chains and the netlist |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | run table and run records |
 | tools/ | synthesis script, tool commands and versions |
@@ -77,9 +108,13 @@ The project needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
 the tools named in [tools/README.rst](tools/README.rst), and the sign-off
 command `signoff`, which is the project's sign-off.
 
-    make test        # what CI runs
+    make test        # what CI runs: bench, coverage, mutants, the flow to
+                     # the routed layout and the project's own checks
     make synth       # synthesis into build/synth
     make place       # layout through placement into build/layout
-    make signoff     # every sign-off check
+    make final       # layout through routing, the hold ECO and fill
+    make gds         # the merged GDS, build/layout/final.gds
+    make signoff     # from a clean checkout to GDS, the whole sign-off run
+                     # and the project's own checks
 
 `build/` is made by hand as a link to a folder outside the checkout.
