@@ -68,11 +68,13 @@ constraints of both modes, synthesis, the floorplan, scan stitching, the
 clock tree within its insertion and skew limits, routing on M1 to M7 with
 no router violation, the hold ECO, fill, GDS, DRC, LVS, IR drop, power and
 the project's own checks. What is open is listed in `signoff/pending`: the
-reset pins' removal in the shift mode, the scan ports' func-mode budgets,
-three slew misses at ECO cells, the reset crossing (each fixed or stated
-after R17 but not yet confirmed by a whole sign-off run, apart from the
-crossing check), one end 0.6 ps short of hold on the project's own
-extraction, and the cell count over the plan's estimate.
+reset pins' removal in the shift mode (fixed in R18, not yet timed by a
+sign-off run), three slew misses at ECO cells, the rtl check that had not
+ended in R17, one end 0.6 ps short of hold on the project's own extraction,
+and the cell count over the plan's estimate. The reset crossing passes on
+R18, and the scan ports' func-mode budgets, which R17's sdc check found
+without a limit entry, are now stated in the configuration; neither has
+been through a whole sign-off run yet.
 
 ## RTL freeze
 
