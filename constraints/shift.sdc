@@ -43,6 +43,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The cells' own limit of 320 ps, set for the whole design. The SRAMs'
+# data inputs allow far slower edges, so without it repair left the level
+# SRAMs' write-data nets, each spread over six SRAMs, at up to 367 ps where
+# the hold repair put delay cells at their far ends (sign-off run R17).
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------
 # Tester budget on every timed port
 # ----------------------------------------------------------------------

@@ -115,6 +115,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export ROUTING_ADJUSTMENT    = 0.25
 export SETUP_SLACK_MARGIN    = 0
+# Share of each slew limit, in percent, that repair keeps in hand for the
+# routes and delay cells still to come
+export SLEW_MARGIN           = 15
 export PLACE_SEED            = 42
 
 # ----------------------------------------------------------------------

@@ -9,6 +9,7 @@ proc load_corners {} {
     global platform
     set corners [list slow $::env(CORNER) fast $::env(HOLD_CORNER)]
     define_corners {*}[dict keys $corners]
+    set ::corner_names [dict keys $corners]
     read_lefs
     dict for {corner suffix} $corners {
         foreach vt $::env(VT_FLAVOURS) {

@@ -19,8 +19,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
     $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted $reports/eco_before.spef $::corner_names
 report_worst_slack -max  > $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt
 report_tns -min         >> $reports/eco_before.rpt
@@ -153,7 +152,7 @@ detailed_route -output_drc $reports/eco_drc.rpt \
 # Saved before extraction, which drops the router's patches
 save_stage
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted $reports/eco_after.spef $::corner_names
 report_worst_slack -max  > $reports/eco_after.rpt
 report_worst_slack -min >> $reports/eco_after.rpt
 report_tns -min         >> $reports/eco_after.rpt

@@ -30,7 +30,7 @@ report_worst_slack -max > $reports/groute_before_repair.rpt
 report_worst_slack -min >> $reports/groute_before_repair.rpt
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement

@@ -41,7 +41,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 
 estimate_parasitics -placement

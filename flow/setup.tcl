@@ -50,6 +50,54 @@ proc set_wire_models {} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
+# Parasitics extracted from the routed wires. The timer sees them only
+# once they come back through a SPEF, so they are written to FILE and read
+# for each named corner (one read of a SPEF serves only the first corner).
+# With no corners named, the single corner of read_libraries reads them.
+proc read_extracted {file {corners {}}} {
+    global platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $file
+    if {[llength $corners] == 0} {
+        read_spef $file
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $file
+    }
+    check_wires_seen
+}
+
+# Stops unless the timer sees wire capacitance on the longest-wired signal
+# net among the first thousand, so that no figure is taken without wires.
+proc check_wires_seen {} {
+    set best ""
+    set length 0
+    set count 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set wire_length [[$net getWire] getLength]
+        if {$wire_length > $length} {
+            set best $net
+            set length $wire_length
+        }
+        if {[incr count] >= 1000} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "no routed signal net to check the parasitics on"
+    }
+    set name [string map {\\ ""} [$best getName]]
+    with_output_to_variable text {report_net -digits 3 $name}
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text -> cap] || $cap <= 0} {
+        error "the timer sees no wire on net $name after reading the parasitics"
+    }
+    puts "parasitics read: net $name, [format %.1f [microns $length]] um of wire, $cap fF"
+}
+
 # Needs the tracks, so it follows the floorplan
 proc set_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -21,8 +21,7 @@ if {[info exists ::env(LAYOUT_SPEF)]} {
     read_spef $::env(LAYOUT_SPEF)
     set source "parasitics of [file tail $::env(LAYOUT_SPEF)]"
 } elseif {[info exists ::env(LAYOUT_DB)] && [info exists ::env(LAYOUT_ROUTED)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_extracted $::env(REPORT_DIR)/clock_report.spef
     set source "extracted routes"
 } else {
     set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)

@@ -126,8 +126,7 @@ if {![file exists $drc_file]} {
 # Slack on the extracted routes
 # ----------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted $reports/route_check.spef $::corner_names
 # Slack as the timer prints it, in the libraries' unit (ps)
 proc worst {path_delay} {
     with_output_to_variable text {report_worst_slack -$path_delay -digits 2}
