@@ -51,6 +51,10 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R18  | 8f54c8a    | ECO       | 0    | 0    | -0.6 |          | 0    |        | r07_signoff.rst               |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R19  | 6b63e3b    | ECO       | 0    | 0    | +5.9 | 2,706 tr | 0    | 30057  | r08_extraction.rst            |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R20  | 6b63e3b    | sign-off  | +10.9| 0    | +6.2 |          | 0    | 21166  | r08_extraction.rst            |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in
@@ -58,13 +62,20 @@ R02, +18 ps in R04, +20 ps in R05 and +13 ps in R07). Overflow is the share of t
 demand exceeds the detailed router's capacity, from the congestion estimate
 run after placement. R10's setup miss lies entirely on the scan ports'
 func-mode budgets, since changed; its hold figure is at FF before repair.
-From R12 on, slack and hold are on extracted routes: the project's own
-extraction for R12 to R15 and R18, and the sign-off command's for R17,
-whose hold figure is the reset pins' removal in the shift mode (func hold
-at FF is +5.1 ps). DRC counts the router's violations.
+From R12 on, slack and hold are on routed layouts: the sign-off
+command's extraction for R17 and R20, the project's own for R19. R17's hold
+figure is the reset pins' removal in the shift mode (func hold at FF is
++5.1 ps). The project's own figures for R12 to R15 and R18 were timed
+without the extracted wires, which reach the timer only through a SPEF
+that the scripts then did not read back (record of R19 and R20); they are
+kept as they were found. R19's overflow is in tracks after global
+routing, before repair. DRC counts the router's violations.
 "(tree)" marks a run of a working tree between commits,
 kept because it decided something; its figures are not reproducible from a
 commit.
+
+``signoff.csv`` in this folder is generated: the sign-off command wrote it
+in run R20 (``--record``), and its record check compares later runs with it.
 
 RTL freeze
 ==========

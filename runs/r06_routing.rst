@@ -99,3 +99,13 @@ shift simulation (25 chains pass) and the route check (every endpoint
 constrained, 136,631 nets routed, no router violation, every supply pin
 connected). The equivalence step proved R13's routed netlist equal to the
 RTL with scan held off.
+
+Correction (runs R19 and R20)
+=============================
+
+The figures above marked "extracted routes" were timed without the
+extracted wires, which reach the timer only through a SPEF that these
+scripts did not read back; the record "R19 and R20  Extracted wires in
+the own checks, slew limit, sign-off" gives the cause and the figures
+with the wires. The hold misses of R12 and R13 before the ECO, and the
+delay cells inserted for them, rest on the same timing without wires.

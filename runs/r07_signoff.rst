@@ -122,3 +122,11 @@ run was stopped in its timing sessions to leave memory to R17, so the
 removal, slew and sdc results of R18 are not known from a run. A clean
 clone of the candidate ran ``.ci/run`` with an empty HOME in 39 minutes and
 passed, and its final DEF is identical to R18's.
+
+Correction (runs R19 and R20)
+=============================
+
+The R15 and R18 rows marked "extracted routes" and the clock figures in
+the table above were timed without the extracted wires; with them, R18
+had setup +18.4 ps and hold +6.7 ps. The record "R19 and R20  Extracted
+wires in the own checks, slew limit, sign-off" gives the cause and the fix.

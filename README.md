@@ -17,64 +17,63 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout of blackcap_re](doc/layout_routed.png)
 
-The routed layout of run R15 (commit 39e07f0), drawn from its final DEF by
+The routed layout of run R19 (commit 6b63e3b), drawn from its final DEF by
 `make doc-image`: the level SRAMs in three mirrored columns on the west
 edge, the snapshot pair at the two north corners of the lanes, and the
 four lanes' context columns in the middle under the channel between them.
-The block is routed on M2 to M7 with no router violation. The whole
-sign-off run R17 (commit 3ea8bb8, same layout) had judged every check but
-one at hand-in: its rtl check was still running after two hours, so it
-has given no verdict and recorded no `runs/signoff.csv` yet. Its misses
-and their fixes are in [runs/r07_signoff.rst](runs/r07_signoff.rst).
-The design is not signed off.
+The block is routed on M2 to M7 with no router violation.
 
-The figures below come from run R15 (the project's own checks on that
-layout) and run R17 (the whole sign-off run), and from the testbench
-through the sign-off command. Commit 8f54c8a then changes the reset
-bypass in the RTL, the hold ECO and the frozen outline (run R18); its
-layout passes the project's own checks and the sign-off crossing and
-structure checks, and has not had a whole sign-off run. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty, and hold at the fast corner (FF), on extracted routes.
+The whole sign-off run R20 of that layout (commit 6b63e3b) passed 27
+checks and failed one: its rtl check proved the final netlist against the
+RTL and failed only because the open item that an earlier, unfinished run
+had left for it had nothing under it any more. That item is now removed,
+so the open-item list holds no sign-off item, but no whole run has passed
+since: **the design is not signed off** until a whole run ends in
+SIGNOFF PASS. The run and its figures are in the run record "R19 and
+R20  Extracted wires in the own checks, slew limit, sign-off", and the
+figures that sign-off records are in `runs/signoff.csv`.
+
+The figures below come from run R20 (the whole sign-off run) and run R19
+(the project's own checks on the same layout), and from the testbench
+through the sign-off command. Timing is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and the specification's uncertainty, and hold at the
+fast corner (FF), on extracted parasitics.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS | 709 ps | worst slack +137.9 ps in func, +3.88 ns in shift (R17) | met |
-| Hold at FF | met | +5.1 ps in func at FF (R17); the reset pins' removal in shift misses by 47 to 67 ps at all corners (R17), fixed in R18 but not yet re-run | open |
-| Fabric clock | 2.5 ns | met in the same runs | met |
-| Constraints, both modes | func and shift | exceptions, constrained and clocks pass; the sdc check fails on the scan ports' func-mode budgets, which no limit entry stated (R17), stated for R18 but not yet re-run | open |
-| Insertion delay, skew of clk_core | 380 ps, 60 ps | 259.3 ps, 52.3 ps on the extracted routes (R15, `make clock-report`) | met |
-| SLVT share | at most 28% | 6.4% of 133,541 cells (R15, `make check-vt`) | met |
+| Core clock, setup at SS | 709 ps | worst slack +10.9 ps in func, +318.7 ps in shift (R20); +2.1 ps by the project's own timing (R19) | met |
+| Hold at FF | met | +6.2 ps at FF in both modes, reset removal in shift included (R20) | met |
+| Fabric clock | 2.5 ns | met in the same run | met |
+| Constraints, both modes | func and shift | sdc, exceptions, constrained and clocks pass (R20) | met |
+| Insertion delay, skew of clk_core | 380 ps, 60 ps | 359.5 ps, 38.3 ps over every register and SRAM clock pin on the extracted wires at SS (R19, `make clock-report`); sign-off: mean arrival 322.4 ps, skew 39.4 ps (R20) | met |
+| SLVT share | at most 28% | 3.6% of 132,494 cells (R19, `make check-vt`) | met |
 | Latency, last read to result | at most 12 cycles | 9 alone, 12 with four lanes together (RTL assertion, latency run) | met in simulation |
-| Throughput, dense 16x16 | at most 72 cycles | 72 (workload run) | met, no margin |
-| Outline | 2:1 at 63% | 308.34 x 154.17 um, 62.86% at the floorplan (R15) | met, frozen |
-| Routing layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no router violation (R15); the routing check passes, no opens, shorts or markers (R17) | met |
-| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.63% on VDD and 1.94% on VSS at TT, fed at the 14 M9 pin shapes of each rail (R17) | met |
-| Column displacement | within 1 um | 0.000 um for all 14,188 scripted flops on the routed database (R15) | met |
-| Cell count | about 84,000 placed | 117,422 synthesized (R06), 133,541 placed (R15) | over the estimate |
-| Testbench | passes | 9 of 9 runs pass | met |
-| Coverage | 90% of lines and branches | 100% of 1,775 lines and 724 branches | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught | met |
-| Scan | every chain shifts | 25 chains of 29,662 flops shift (R15, `make scan-shift`) | met |
-| Equivalence | final netlist equals RTL | proved with scan held off (R15 and R18, `make equiv`; equiv check of R17) | met |
-| Clock-domain crossings | every crossing synchronized or qualified | the bridge's pass; the core reset fails through a consensus term of the synthesized test-mode bypass (R17); all six items pass on R18's layout | met on R18, not yet in a whole run |
-| Slew and capacitance | Liberty's limits | three delay cells of the hold ECO over the 0.32 ns slew limit, worst 0.367 ns (R17) | open |
-| DRC, LVS | no class of error beyond a stock block's | pass, DRC on 100 of the die's 496 windows (R17) | met |
+| Throughput, dense 16x16 | at most 72 cycles | 72 (workload run, R20) | met, no margin |
+| Outline | 2:1 at 63% | 308.34 x 154.17 um, 62.72% at the floorplan (R19) | met, frozen |
+| Routing layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no router violation (R19); the routing check passes (R20) | met |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.51% on VDD and 1.62% on VSS at TT, fed at the 14 M9 pin shapes of each rail (R20) | met |
+| Column displacement | within 1 um | 0.000 um for all 14,188 scripted flops on the routed database (R19, `make check-columns`) | met |
+| Cell count | about 84,000 placed | 116,443 synthesized, 132,494 placed (R19, R20) | over the estimate |
+| Testbench | passes | 9 of 9 runs pass (R20) | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches (R20) | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught (R20) | met |
+| Scan | every chain shifts | 25 chains of 29,662 flops shift (R19, `make scan-shift`) | met |
+| Equivalence | final netlist equals RTL | proved with scan held off (R19, `make equiv`); equiv and rtl checks of R20 | met |
+| Clock-domain crossings | every crossing synchronized or qualified | all six items pass (R20) | met |
+| Slew and capacitance | Liberty's and the SDC's limits | electrical check passes (R20) | met |
+| DRC, LVS | no class of error beyond a stock block's | pass, DRC on 100 of the die's 496 windows (R20) | met |
 | Netlist after reset, four states | no unknown control output | none unknown in 600 cycles (`make xprop`, synthesized netlist) | met on the synthesized netlist |
 
 What is closed: the specification, the reference model, the RTL at full
 size with `LANES = 4`, the self-checking testbench with full coverage, the
 constraints of both modes, synthesis, the floorplan, scan stitching, the
 clock tree within its insertion and skew limits, routing on M1 to M7 with
-no router violation, the hold ECO, fill, GDS, DRC, LVS, IR drop, power and
-the project's own checks. What is open is listed in `signoff/pending`: the
-reset pins' removal in the shift mode (fixed in R18, not yet timed by a
-sign-off run), three slew misses at ECO cells, the rtl check that had not
-ended in R17, one end 0.6 ps short of hold on the project's own extraction,
-and the cell count over the plan's estimate. The reset crossing passes on
-R18, and the scan ports' func-mode budgets, which R17's sdc check found
-without a limit entry, are now stated in the configuration; neither has
-been through a whole sign-off run yet.
+no router violation, the hold ECO, fill, GDS, and every sign-off check of
+run R20 but the stale open item of the rtl check. What is open: a whole
+sign-off run that ends in SIGNOFF PASS, and the cell count over the plan's
+estimate, which `signoff/pending` lists. Before R19 the project's own
+timing of routed layouts had run without the extracted wires; the run
+table says which figures that concerns.
 
 ## RTL freeze
 
