@@ -376,6 +376,10 @@ module lane_tpl
       assert (nonzero) else $error("lane_tpl: zero level at the last position");
     if (!rst && a_rec.valid && mode0 && a_rec.group_last && infer)
       assert (nonzero) else $error("lane_tpl: zero level at an inferred DC");
+    // a strip's positions come back to back, so the strip state is read
+    // only in the cycle after a valid position
+    if (!rst && rec.valid && !rec.last_sig)
+      assert (a_rec.valid) else $error("lane_tpl: gap inside a strip");
   end
 
   // ====================================================================

@@ -197,3 +197,12 @@ positions back to back, and every strip starts with its last significant
 position, which reloads the count from the strip size, so a load in a
 cycle without a position is never read. This argument was worked through
 the lane sequencer's walk by hand; no proof was run.
+
+After run R20 an assertion in the template unit checks the premise
+of that argument in every run of the bench: a valid position that is not
+its strip's first follows a valid position. It is ignored by synthesis,
+and the netlist synthesized with it is byte for byte the one of R19. On a
+copy of the lane sequencer that drops every position 7 which does not
+start a strip, the simulator stopped the shapes run on it (``lane_tpl: gap
+inside a strip``) before the first wrong cost; on the RTL the shapes run
+passes with it.
