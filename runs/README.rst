@@ -55,6 +55,8 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R20  | 6b63e3b    | sign-off  | +10.9| 0    | +6.2 |          | 0    | 21166  | r08_extraction.rst            |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R21  | 0a70409    | sign-off  | +10.9| 0    | +6.2 |          | 0    | 21166  | r09_signoff_pass.rst          |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in
@@ -63,7 +65,7 @@ demand exceeds the detailed router's capacity, from the congestion estimate
 run after placement. R10's setup miss lies entirely on the scan ports'
 func-mode budgets, since changed; its hold figure is at FF before repair.
 From R12 on, slack and hold are on routed layouts: the sign-off
-command's extraction for R17 and R20, the project's own for R19. R17's hold
+command's extraction for R17, R20 and R21, the project's own for R19. R17's hold
 figure is the reset pins' removal in the shift mode (func hold at FF is
 +5.1 ps). The project's own figures for R12 to R15 and R18 were timed
 without the extracted wires, which reach the timer only through a SPEF

@@ -23,19 +23,18 @@ edge, the snapshot pair at the two north corners of the lanes, and the
 four lanes' context columns in the middle under the channel between them.
 The block is routed on M2 to M7 with no router violation.
 
-The whole sign-off run R20 of that layout (commit 6b63e3b) passed 27
-checks and failed one: its rtl check proved the final netlist against the
-RTL and failed only because the open item that an earlier, unfinished run
-had left for it had nothing under it any more. That item is now removed,
-so the open-item list holds no sign-off item, but no whole run has passed
-since: **the design is not signed off** until a whole run ends in
-SIGNOFF PASS. The run and its figures are in the run record "R19 and
-R20  Extracted wires in the own checks, slew limit, sign-off", and the
+The whole sign-off run R21 at commit 0a70409 ended in **SIGNOFF PASS**
+(29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable), on the layout of R19, whose netlist that commit leaves
+unchanged. R20, the whole run at commit 6b63e3b, had passed 27 checks and
+failed only on an open item that had nothing left under it. The runs are
+in the run records "R19 and R20  Extracted wires in the own checks, slew
+limit, sign-off" and "R21  Whole sign-off run, SIGNOFF PASS", and the
 figures that sign-off records are in `runs/signoff.csv`.
 
-The figures below come from run R20 (the whole sign-off run) and run R19
-(the project's own checks on the same layout), and from the testbench
-through the sign-off command. Timing is at the slow corner (SS, 0.63 V,
+The figures below come from runs R20 and R21 (the whole sign-off runs,
+whose figures are equal) and run R19 (the project's own checks on the
+same layout), and from the testbench through the sign-off command. Timing is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and the specification's uncertainty, and hold at the
 fast corner (FF), on extracted parasitics.
 
@@ -54,9 +53,9 @@ fast corner (FF), on extracted parasitics.
 | Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.51% on VDD and 1.62% on VSS at TT, fed at the 14 M9 pin shapes of each rail (R20) | met |
 | Column displacement | within 1 um | 0.000 um for all 14,188 scripted flops on the routed database (R19, `make check-columns`) | met |
 | Cell count | about 84,000 placed | 116,443 synthesized, 132,494 placed (R19, R20) | over the estimate |
-| Testbench | passes | 9 of 9 runs pass (R20) | met |
+| Testbench | passes | 9 of 9 runs pass (R20, R21) | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches (R20) | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught (R20) | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught (R21; 29 of 30 in R20) | met |
 | Scan | every chain shifts | 25 chains of 29,662 flops shift (R19, `make scan-shift`) | met |
 | Equivalence | final netlist equals RTL | proved with scan held off (R19, `make equiv`); equiv and rtl checks of R20 | met |
 | Clock-domain crossings | every crossing synchronized or qualified | all six items pass (R20) | met |
@@ -68,12 +67,13 @@ What is closed: the specification, the reference model, the RTL at full
 size with `LANES = 4`, the self-checking testbench with full coverage, the
 constraints of both modes, synthesis, the floorplan, scan stitching, the
 clock tree within its insertion and skew limits, routing on M1 to M7 with
-no router violation, the hold ECO, fill, GDS, and every sign-off check of
-run R20 but the stale open item of the rtl check. What is open: a whole
-sign-off run that ends in SIGNOFF PASS, and the cell count over the plan's
-estimate, which `signoff/pending` lists. Before R19 the project's own
-timing of routed layouts had run without the extracted wires; the run
-table says which figures that concerns.
+no router violation, the hold ECO, fill, GDS, and the whole sign-off run
+(R21, SIGNOFF PASS). What is open: the cell count over the plan's
+estimate, which `signoff/pending` lists as a target of the project's own;
+DRC has run on 100 of the die's 496 windows, as the sign-off check draws
+them. Before R19 the project's own timing of routed layouts had run
+without the extracted wires; the run table says which figures that
+concerns.
 
 ## RTL freeze
 
