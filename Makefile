@@ -94,9 +94,10 @@ early: $(LAYOUT_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(LAYOUT_DIR)/6_place.def --out $(BUILD)/signoff/early
 
 # The whole sign-off run and the project's own checks, from a clean
-# checkout to GDS. A full run of this design needs about two jobs' worth
-# of memory per job, so it runs two at a time.
-SIGNOFF_JOBS ?= 2
+# checkout to GDS. Eight jobs took about two hours on a machine of 15
+# cores and 47 GB, with up to 32 GB in use where it was looked at (runs
+# R20 and R21); with two, the DRC windows alone take hours.
+SIGNOFF_JOBS ?= 8
 signoff: gds
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
 	status=$$?; \
