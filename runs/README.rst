@@ -90,4 +90,7 @@ in 555 rows, and the floorplan holds it from then on (FROZEN_CORE_ROWS in
 the flow settings). The one change after freeze, the reset synchronizer's
 bypass as an instantiated cell in commit 8f54c8a, answers the crossing
 check of run R17 and leaves 116,559 cells at 62.72% in the same outline
-(run R18).
+(run R18). The transition limit of commit 6b63e3b is a constraint, not an
+RTL change, and gives 116,443 cells (R19). The assertion of commit 0a70409
+in the template unit, called for by the surviving mutant 101 of R20,
+leaves the synthesized netlist byte for byte the same (R21).

@@ -86,6 +86,10 @@ RTL changes need a reason from a report, a review or a failing test. One
 such change followed, called for by the crossing check of R17: the reset
 synchronizer's test-mode bypass is an instantiated AND-OR cell (116,559
 synthesized cells, 62.72% utilization in the frozen outline, run R18).
+The design-wide transition limit in the constraints then brought
+synthesis to 116,443 cells (R19). A second RTL change, called for by the
+surviving mutant 101 of R20, adds an assertion to the template unit; it
+leaves the netlist unchanged (R21).
 
 ## Layout of the repository
 
