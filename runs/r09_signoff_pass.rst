@@ -47,6 +47,12 @@ the first load is never used. The argument rests on reading ``lane.sv``;
 no proof was run. Mutants 9 and 101 are discussed in the record of R19
 and R20, section "Surviving mutants".
 
+A clean clone of commit 0a70409 then ran ``.ci/run`` with an empty HOME
+in 30 minutes and passed: bench, coverage and mutants through the
+sign-off command, the flow to the routed layout, the early check and the
+project's own checks (route check: setup +2.1 ps, hold +5.9 ps), with a
+final DEF identical to R19's.
+
 Not part of this run: DRC on the 396 windows that the deck's draw left
 out (the check runs the deck on 100 of the die's 496 windows), and the
 items that are not applicable (no frozen database, no antenna rules in
