@@ -352,8 +352,10 @@ gets ``tag_miss``.
 
 The register bank is reached over AHB-Lite on ``clk_fab``. The map is given
 below. Offsets are byte addresses on ``ahb_haddr``. ``ahb_hrdata`` holds
-the read data in the last cycle of a read's data phase. At other times its
-value is not defined, and the bus must not use it.
+the read data in the last cycle of a read's data phase with an OKAY
+response, and is zero in every other cycle outside the fabric reset,
+including wait states, writes, IDLE and BUSY transfers and ERROR
+responses.
 
 +-------------+-----------+-----------+-------------+----------------------------------------+
 | Offset      | Name      | Access    | Reset       | Fields                                 |

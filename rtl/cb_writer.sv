@@ -540,14 +540,15 @@ module cb_writer
     end
   end
 
-  // Stage 2: CG and position within the CG
+  // Stage 2: CG and position within the CG. The scan's shape terms are
+  // registered here, because from the sizes they made the longest path of
+  // the block in stage 3 (group_log2_cols to scan_index, +2.1 ps at SS in
+  // run R19).
   logic            group_valid;
   logic            group_first;
   logic            group_last;
-  logic [2:0]      group_log2_cols;
-  logic [2:0]      group_log2_rows;
-  logic [2:0]      group_log2_sbw;
-  logic [2:0]      group_log2_sbh;
+  diag_shape_t     group_cg_shape;
+  diag_shape_t     group_sb_shape;
   logic [3:0]      group_nonzero;
   logic [3:0][1:0] group_strip;
   logic [3:0][3:0] group_cx;
@@ -568,10 +569,8 @@ module cb_writer
   always_ff @(posedge clk) begin
     group_first     <= geo_first;
     group_last      <= geo_last;
-    group_log2_cols <= geo_log2_sw - geo_log2_sbw;
-    group_log2_rows <= geo_log2_sh - geo_log2_sbh;
-    group_log2_sbw  <= geo_log2_sbw;
-    group_log2_sbh  <= geo_log2_sbh;
+    group_cg_shape  <= diag_shape(geo_log2_sw - geo_log2_sbw, geo_log2_sh - geo_log2_sbh);
+    group_sb_shape  <= diag_shape(geo_log2_sbw, geo_log2_sbh);
     group_nonzero   <= geo_nonzero;
     group_strip     <= geo_strip;
     group_x         <= geo_x;
@@ -612,8 +611,8 @@ module cb_writer
     scan_y       <= group_y;
 
     for (int j = 0; j < 4; j++) begin
-      scan_index[j][7:4] <= diag_index(group_log2_cols, group_log2_rows, group_cx[j], group_cy[j]);
-      scan_index[j][3:0] <= diag_index(group_log2_sbw, group_log2_sbh, group_px[j], group_py[j]);
+      scan_index[j][7:4] <= shape_index(group_cg_shape, group_cx[j], group_cy[j]);
+      scan_index[j][3:0] <= shape_index(group_sb_shape, group_px[j], group_py[j]);
     end
   end
 

@@ -483,4 +483,10 @@ module lane
   comb_in_time : assert property (@(posedge clk) disable iff (rst)
     !final_sum || comb_done);
 
+  // flops_slot_q is read only together with flops_clean_q, so its value
+  // before the first store is never used. That holds while flops_clean_q
+  // rises only in the cycle after a store's ack loads flops_slot_q.
+  clean_after_slot_load : assert property (@(posedge clk) disable iff (rst)
+    !flops_clean_q || $past(flops_clean_q) || $past(state_q == ST_JOB && job_ack && job_st));
+
 endmodule

@@ -54,10 +54,9 @@ package re_scan_pkg;
     corner_index = triangle(x + y) + {1'b0, x};
   endfunction
 
-  function automatic logic [3:0] diag_index(input logic [2:0] log2_w,
-                                            input logic [2:0] log2_h,
-                                            input logic [3:0] x,
-                                            input logic [3:0] y);
+  // Terms of the diagonal scan that depend on the block's shape alone, so
+  // that a caller can register them ahead of the positions.
+  typedef struct packed {
     logic [2:0] log2_short;
     logic [4:0] short_side;
     logic [4:0] long_side;
@@ -65,28 +64,46 @@ package re_scan_pkg;
     logic [3:0] last_x;
     logic [3:0] last_y;
     logic [3:0] last_index;
+    logic [3:0] band_base;
+  } diag_shape_t;
+
+  function automatic diag_shape_t diag_shape(input logic [2:0] log2_w,
+                                             input logic [2:0] log2_h);
+    diag_shape.height = 5'd1 << log2_h;
+    diag_shape.log2_short = (log2_w < log2_h) ? log2_w : log2_h;
+    diag_shape.short_side = 5'd1 << diag_shape.log2_short;
+    diag_shape.long_side = (log2_w < log2_h) ? diag_shape.height : 5'd1 << log2_w;
+    diag_shape.last_x = 4'hf >> (3'd4 - log2_w);
+    diag_shape.last_y = 4'hf >> (3'd4 - log2_h);
+    diag_shape.last_index = 4'hf >> (3'd4 - log2_w - log2_h);
+    diag_shape.band_base = triangle(diag_shape.short_side[2:0]);
+  endfunction
+
+  function automatic logic [3:0] shape_index(input diag_shape_t shape,
+                                             input logic [3:0]  x,
+                                             input logic [3:0]  y);
     logic [4:0] diagonal;
     logic [3:0] first_x;
     logic [3:0] band;
 
-    height = 5'd1 << log2_h;
-    log2_short = (log2_w < log2_h) ? log2_w : log2_h;
-    short_side = 5'd1 << log2_short;
-    long_side = (log2_w < log2_h) ? height : 5'd1 << log2_w;
-    last_x = 4'hf >> (3'd4 - log2_w);
-    last_y = 4'hf >> (3'd4 - log2_h);
-    last_index = 4'hf >> (3'd4 - log2_w - log2_h);
     diagonal = {1'b0, x} + {1'b0, y};
-    first_x = (diagonal >= height) ? diagonal[3:0] - last_y : 4'd0;
-    band = triangle(short_side[2:0]) + ((diagonal[3:0] - short_side[3:0]) << log2_short);
+    first_x = (diagonal >= shape.height) ? diagonal[3:0] - shape.last_y : 4'd0;
+    band = shape.band_base + ((diagonal[3:0] - shape.short_side[3:0]) << shape.log2_short);
 
     // The last diagonals mirror the first ones through the block centre.
-    if (diagonal < short_side)
-      diag_index = corner_index(x[2:0], y[2:0]);
-    else if (diagonal < long_side)
-      diag_index = band + x - first_x;
+    if (diagonal < shape.short_side)
+      shape_index = corner_index(x[2:0], y[2:0]);
+    else if (diagonal < shape.long_side)
+      shape_index = band + x - first_x;
     else
-      diag_index = last_index - corner_index(3'(last_x - x), 3'(last_y - y));
+      shape_index = shape.last_index - corner_index(3'(shape.last_x - x), 3'(shape.last_y - y));
+  endfunction
+
+  function automatic logic [3:0] diag_index(input logic [2:0] log2_w,
+                                            input logic [2:0] log2_h,
+                                            input logic [3:0] x,
+                                            input logic [3:0] y);
+    diag_index = shape_index(diag_shape(log2_w, log2_h), x, y);
   endfunction
 
   // Position at forward index on the diagonals below the shorter side.

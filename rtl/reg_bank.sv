@@ -125,17 +125,27 @@ module reg_bank
   // Read data
   // --------------------------------------------------------------------
 
-  logic [31:0] init_read [INIT_WORDS];
+  // The table is padded with zeros up to whole set words, and the INIT
+  // read words with zeros up to all 64 values of init_index, so that no
+  // index runs past the end of an array and no read gives x.
+  logic [6:0]  init_padded [PAD_CTX];
+  logic [31:0] init_read [64];
   logic [31:0] read_data;
 
-  always_comb begin
-    for (int k = 0; k < INIT_WORDS; k++) begin
-      init_read[k] = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (4 * k + j < NUM_CTX) begin
-          init_read[k][8 * j +: 7] = init_table[4 * k + j];
-        end
-      end
+  for (genvar c = 0; c < PAD_CTX; c++) begin : g_pad
+    if (c < NUM_CTX) begin : g_ctx
+      assign init_padded[c] = init_table[c];
+    end else begin : g_zero
+      assign init_padded[c] = '0;
+    end
+  end
+
+  for (genvar k = 0; k < 64; k++) begin : g_read
+    if (k < INIT_WORDS) begin : g_word
+      assign init_read[k] = {1'b0, init_padded[4 * k + 3], 1'b0, init_padded[4 * k + 2],
+                             1'b0, init_padded[4 * k + 1], 1'b0, init_padded[4 * k]};
+    end else begin : g_none
+      assign init_read[k] = '0;
     end
   end
 
@@ -185,10 +195,7 @@ module reg_bank
 
   always_comb begin
     for (int c = 0; c < PAD_CTX; c++) begin
-      init_state[c] = '0;
-      if (c < NUM_CTX) begin
-        init_state[c] = {init_table[c], 7'd0, init_table[c], 3'd0};
-      end
+      init_state[c] = {init_padded[c], 7'd0, init_padded[c], 3'd0};
     end
   end
 

@@ -513,7 +513,6 @@ module snap_mgr
     PHASE_START,
     PHASE_PARALLEL,
     PHASE_STORE,
-    PHASE_STORE_DRAIN,
     PHASE_LOAD,
     PHASE_EMPTY,
     PHASE_FINISH
@@ -598,6 +597,11 @@ module snap_mgr
 
   assign serial_load = !job_keep_flops && job_load == LOAD_END_SET;
 
+  // A lane sends its store alone, or with an init or committed load, and
+  // an end-set load as a job of its own, so a job never stores to and
+  // loads from the end-set SRAM at once.
+  store_beside_end_set_load : assert property (@(posedge clk) rst !== 1'b0 || !(grant && job_st[pick] && job_ld[pick] == LOAD_END_SET));
+
   always_ff @(posedge clk) begin
     if (grant) begin
       job_lane       <= pick;
@@ -646,7 +650,6 @@ module snap_mgr
       PHASE_STORE: begin
         issue       = 1'b1;
         issue_store = 1'b1;
-        issue_last  = step == LAST_WORD && !serial_load;
       end
       PHASE_LOAD: begin
         issue      = 1'b1;
@@ -700,15 +703,7 @@ module snap_mgr
         PHASE_STORE: begin
           step <= step + 4'd1;
           if (step == LAST_WORD) begin
-            step  <= '0;
-            phase <= serial_load ? PHASE_STORE_DRAIN : PHASE_FINISH;
-          end
-        end
-
-        // The end-set SRAM takes the load only after the last store write
-        PHASE_STORE_DRAIN: begin
-          if (!read_store && !bus_store && !write_store) begin
-            phase <= PHASE_LOAD;
+            phase <= PHASE_FINISH;
           end
         end
 
@@ -801,17 +796,13 @@ module snap_mgr
 
   assign job_done = bus_valid && bus_last;
 
-  // Ack and slot_ok. A store in the same job to the slot being kept has
-  // not reached the table yet, so its ok bit is forwarded.
+  // Ack and slot_ok
   logic done_ok;
 
   always_comb begin
     done_ok = 1'b1;
     if (job_load == LOAD_END_SET) begin
       done_ok = slot_good[job_index];
-      if (job_store && job_store_slot == job_index) begin
-        done_ok = job_store_ok;
-      end
     end
   end
 

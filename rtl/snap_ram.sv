@@ -30,4 +30,20 @@ module snap_ram (
   // enables come from registers that start in any state.
   write_read_clash : assert property (@(posedge clk) rst !== 1'b0 || !(w_en === 1'b1 && r_en === 1'b1));
 
+  // A core reset leaves the words as they were, except one written in the
+  // cycle in which the reset is asserted, so every word counts as unknown
+  // until it is written again. These bits serve the check alone and have
+  // no load, so synthesis removes them.
+  logic [63:0] word_written;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_written <= '0;
+    end else if (w_en) begin
+      word_written[w_addr] <= 1'b1;
+    end
+  end
+
+  read_after_reset : assert property (@(posedge clk) rst !== 1'b0 || r_en !== 1'b1 || word_written[r_addr] === 1'b1);
+
 endmodule

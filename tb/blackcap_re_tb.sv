@@ -700,6 +700,10 @@ module blackcap_re_tb;
       return;
     end
 
+    // read data is zero in every cycle but the last of an OKAY read
+    if (!(ahb_data != null && ahb_data.kind == AHB_READ && ahb_hreadyout && !ahb_hresp) && ahb_hrdata !== '0)
+      fail($sformatf("ahb_hrdata is %h outside the last cycle of a read", ahb_hrdata));
+
     if (ahb_data == null) begin
       if (!ahb_hreadyout)
         fail("ahb_hreadyout low with no transfer in its data phase");

@@ -813,6 +813,10 @@
     ahb_check(ADDR_INIT + 12'h08, 32'h0A0B_0C0D, '1);
     ahb_check(ADDR_INIT + 12'h0C, 32'h1A1B_1C1D, '1);
 
+    // the last INIT word holds context 144 alone, and its other bytes read zero
+    ahb_write(12'(ADDR_INIT + 4 * (INIT_WORDS - 1)), 32'hFFFF_FFFF);
+    ahb_check(12'(ADDR_INIT + 4 * (INIT_WORDS - 1)), 32'h0000_007F, '1);
+
     // a transfer with the slave not selected has no effect
     transfer = new(AHB_UNSELECTED, ADDR_CTRL, 32'h1);
     ahb_q.push_back(transfer);
