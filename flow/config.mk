@@ -152,11 +152,23 @@ export HOLD_SLACK_MARGIN    = 10
 export ANTENNA_MARGIN            = 10
 
 # Hold repair on the routed database: margin at the fast corner, and the
-# delay cell with its delay at the fast and slow corners, in ps
-export ECO_HOLD_MARGIN           = 5
+# delay cell with its delay at the fast and slow corners, in ps. The tree
+# and global-route stages put the same cell on input ports that miss hold.
+# Routing the mended nets moved other hold paths by up to 2 ps (run R22),
+# so the margin covers that and the 6.2 ps of run R20.
+export ECO_HOLD_MARGIN           = 8
 export ECO_HOLD_CELL             = HB1xp67_ASAP7_75t_R
 export ECO_HOLD_CELL_FAST_PS     = 13
 export ECO_HOLD_CELL_SLOW_PS     = 35
+
+# Delay cells at the input ports, and hold buffers on paths within
+# ECO_RECOVER_SETUP_PS of setup at the slow corner, are taken out where
+# hold at the fast corner keeps ECO_RECOVER_HOLD_PS, in ps
+export ECO_RECOVER_SETUP_PS      = 30
+export ECO_RECOVER_HOLD_PS       = 14
+
+# Setup margin at the slow corner of the repair on the routed database, in ps
+export ECO_SETUP_MARGIN          = 15
 
 # Delay cells in front of each reset synchronizer stage, for the removal
 # check of the shift mode: 67 ps at SS and 47 ps at FF to make up, at

@@ -243,6 +243,7 @@ detailed_placement
 # Hold is repaired at the fast corner with a margin for the routes to come.
 # The SRAMs' typical-only views need their inputs held longest.
 estimate_parasitics -placement
+repair_input_hold $::env(HOLD_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

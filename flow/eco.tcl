@@ -33,6 +33,176 @@ foreach inst [[block] getInsts] {
 }
 
 # ----------------------------------------------------------------------
+# Delay cells at the input ports
+# ----------------------------------------------------------------------
+
+# A buffer comes out with its loads moved to its input net, and goes back
+# in as it was.
+proc take_out_buffer {inst} {
+    set record [dict create name [$inst getName] master [$inst getMaster] location [$inst getLocation]]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    dict set record input_net $input_net
+    dict set record output_name [$output_net getName]
+    dict set record loads $loads
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    return $record
+}
+
+proc put_back_buffer {record} {
+    set inst [odb::dbInst_create [block] [dict get $record master] [dict get $record name]]
+    $inst setLocation {*}[dict get $record location]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [dict get $record input_net]
+    set output_net [odb::dbNet_create [block] [dict get $record output_name]]
+    [$inst findITerm Y] connect $output_net
+    foreach iterm [dict get $record loads] {
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+}
+
+# worst slack of the paths through some pins
+proc worst_through {kind corner pins} {
+    set path [lindex [find_timing_paths -path_delay $kind -through $pins -corner $corner] 0]
+    if {$path eq ""} {
+        return 1e9
+    }
+    return [sta::time_sta_ui [$path slack]]
+}
+
+proc load_pins {record} {
+    lmap iterm [dict get $record loads] {
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+
+# The estimates before routing read the hold of the input ports 20 to 45 ps
+# worse at the fast corner than the extracted routes (run R22), so the tree
+# and global-route stages put more delay cells on the input nets than hold
+# needs, and each costs 30 to 40 ps of setup at the slow corner. Cells are
+# taken out of each port's chain one at a time, nearest the port first, and
+# the port is timed again after each. The first cell whose removal leaves
+# less hold than ECO_RECOVER_HOLD_PS goes back in. A joined net is timed
+# without its new wire until it is routed, and the wire then took up to
+# 4 ps of hold (lvl_tag[0], 10 ps kept and 6.2 ps routed, run R22).
+set keep_ps $::env(ECO_RECOVER_HOLD_PS)
+set removed 0
+set ports 0
+set joined {}
+foreach port [all_inputs -no_clocks] {
+    set net [[[block] findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+
+    # Walk the chain of single buffers behind the port; the repair's own
+    # hold buffers may sit between the delay cells.
+    set chain {}
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        set output [$inst getFirstOutput]
+        if {![string match BUF* [[$inst getMaster] getName]] && ![string match input_hold_cell* [$inst getName]]} {
+            break
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            break
+        }
+        if {[string match input_hold_cell* [$inst getName]]} {
+            lappend chain $inst
+        }
+        set net [$output getNet]
+    }
+
+    set taken 0
+    foreach inst $chain {
+        set record [take_out_buffer $inst]
+        set path [lindex [find_timing_paths -path_delay min -from $port -corner fast] 0]
+        if {$path ne "" && [sta::time_sta_ui [$path slack]] >= $keep_ps} {
+            lappend joined [[dict get $record input_net] getName]
+            incr taken
+            continue
+        }
+        put_back_buffer $record
+        break
+    }
+    incr removed $taken
+    if {$taken > 0} {
+        incr ports
+    }
+}
+puts "$removed delay cells taken out at $ports input ports"
+
+# The same pessimism left hold buffers of the repair on paths that setup
+# now binds (snap_valid to u_snap_mgr.queue_data[0][162], +2.3 ps with the
+# input cells alone, run R22). Each such buffer on a path within
+# ECO_RECOVER_SETUP_PS of the slow corner's limit comes out where the hold
+# through its loads keeps the same ECO_RECOVER_HOLD_PS and their setup
+# gains, and goes back in otherwise.
+set candidates [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $::env(ECO_RECOVER_SETUP_PS)] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            dict set candidates [$inst getName] 1
+        }
+    }
+}
+set recovered 0
+foreach name [dict keys $candidates] {
+    set inst [[block] findInst $name]
+    set setup_before [worst_through max slow [get_pins $name/Y]]
+    set record [take_out_buffer $inst]
+    set pins [load_pins $record]
+    if {[worst_through min fast $pins] >= $keep_ps && [worst_through max slow $pins] > $setup_before} {
+        lappend joined [[dict get $record input_net] getName]
+        incr recovered
+        continue
+    }
+    put_back_buffer $record
+}
+puts "$recovered of [dict size $candidates] hold buffers on paths near the setup limit taken out"
+
+# Setup of the paths that the removals and the new wires change. The
+# joined nets are timed without their wires here, so the repair keeps a
+# margin (desc_valid to u_cb_writer.desc_bits[32], -1.9 ps after routing
+# without it, run R22).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# by name, since a later removal may have taken out a joined net
+foreach name [lsort -unique $joined] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# ----------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------
 
