@@ -5,8 +5,8 @@
 
 set -u
 
-if [ $# -ne 1 ]; then
-  echo "usage: $0 NETLIST" >&2
+if [ $# -lt 1 ] || [ $# -gt 2 ] || { [ $# -eq 2 ] && [ "$2" != "scan-stitched" ]; }; then
+  echo "usage: $0 NETLIST [scan-stitched]" >&2
   exit 2
 fi
 
@@ -42,11 +42,16 @@ python3 "$root/scripts/vt_shims.py" "$netlist" "$cells" "$build/vt_shims.v" || e
   for model in "$cells"/asap7sc7p5t_*.v; do
     echo "-v $model"
   done
+  # taps and fill of a layout netlist
+  echo "-v $cells/empty.v"
   echo "$build/vt_shims.v"
   echo "$root/sim/fakeram_256x64.v"
   echo "$root/sim/fakeram7_64x256.v"
   echo "$netlist"
   echo "$root/tests/gate/xprop_tb.sv"
+  if [ "${2:-}" = "scan-stitched" ]; then
+    echo "+scan_stitched"
+  fi
 } > "$build/xprop.f"
 
 # ----------------------------------------------------------------------

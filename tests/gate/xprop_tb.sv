@@ -116,6 +116,11 @@ module xprop_tb;
   // Counters
   // --------------------------------------------------------------------
   bit checking = 1'b0;
+
+  // In a scan-stitched netlist each scan_out is driven by the last data
+  // flop of its chain, which has no reset, so it is known only after a
+  // shift and is left out of the check.
+  bit scan_stitched = $test$plusargs("scan_stitched");
   int core_samples = 0;
   int fab_samples  = 0;
   int unknowns     = 0;
@@ -156,7 +161,7 @@ module xprop_tb;
         unknowns++;
         report($sformatf("res_valid is %b", res_valid));
       end
-      if ($isunknown(scan_out)) begin
+      if (!scan_stitched && $isunknown(scan_out)) begin
         unknowns++;
         report($sformatf("scan_out is %b", scan_out));
       end
@@ -198,7 +203,7 @@ module xprop_tb;
         unknowns++;
         report($sformatf("ahb_hresp is %b", ahb_hresp));
       end
-      if ($isunknown(scan_out)) begin
+      if (!scan_stitched && $isunknown(scan_out)) begin
         unknowns++;
         report($sformatf("scan_out is %b", scan_out));
       end
