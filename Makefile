@@ -79,6 +79,18 @@ count: $(BUILD)/count/units.txt
 -include flow/layout.mk
 
 # ----------------------------------------------------------------------
+# Pin table of the integration notes
+# ----------------------------------------------------------------------
+
+# Drawn from the built abstract. Sign-off compares it with doc/pins.rst
+# ([[rebuilt]]), so it is copied there after every new layout.
+.PHONY: pins
+pins: $(VIEWS_DIR)/pins.rst
+
+$(VIEWS_DIR)/pins.rst: $(VIEWS_DIR)/$(VIEW_NAME).lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< $@
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -97,20 +109,23 @@ early: $(LAYOUT_DIR)/6_place.odb
 # checkout to GDS. Eight jobs took about two hours on a machine of 15
 # cores and 47 GB, with up to 32 GB in use where it was looked at (runs
 # R20 and R21); with two, the DRC windows alone take hours.
-SIGNOFF_JOBS ?= 8
-signoff: gds
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full; \
+# SIGNOFF_FLAGS takes --record after a change that moves the figures, or
+# --release for the release run.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+signoff: gds views
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; \
 	status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: xprop scan-shift equiv check-floorplan check-columns route-check clock-report check-vt
+own-checks: xprop xprop-final scan-shift equiv check-floorplan check-columns route-check clock-report check-vt
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: tables-check model-check bench xprop early final scan-shift equiv check-floorplan \
+test: tables-check model-check bench xprop early final xprop-final scan-shift equiv check-floorplan \
       check-columns route-check clock-report check-vt
 
 clean:
@@ -153,7 +168,12 @@ equiv: $(LAYOUT_DIR)/12_final.odb
 # Four-state reset check of the netlist
 # ----------------------------------------------------------------------
 
-.PHONY: xprop
+.PHONY: xprop xprop-final
 xprop: $(BUILD)/synth/$(TOP).v
 	SIM_NETLIST="$(SIM_NETLIST)" PLATFORM_DIR=$(PLATFORM_DIR) XPROP_BUILD=$(BUILD)/xprop \
 	sh scripts/xprop_check.sh $(BUILD)/synth/$(TOP).v
+
+# The same on the final netlist, with scan inserted and held off
+xprop-final: $(LAYOUT_DIR)/12_final.odb
+	SIM_NETLIST="$(SIM_NETLIST)" PLATFORM_DIR=$(PLATFORM_DIR) XPROP_BUILD=$(BUILD)/xprop_final \
+	sh scripts/xprop_check.sh $(LAYOUT_DIR)/final.v scan-stitched

@@ -108,16 +108,18 @@ $(eval $(call layout_stage,7_stitch,6_place,flow/stitch.tcl, \
     SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_CHAINS))
 $(eval $(call layout_stage,8_cts,7_stitch,flow/cts.tcl flow/corners.tcl $(LAYOUT_SDC), \
     HOLD_SLACK_MARGIN CLOCK_PIN FABRIC_CLOCK_PIN CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_TRUNK_LAYERS CTS_TRUNK_RULE \
-    CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_WIDE_GATE CTS_WIDE_GATE_SINKS CTS_MEMORY_BUFFER MACRO_ROWS_HALO_X HOLD_CORNER LANE_REGEX SETUP_SLACK_MARGIN))
+    CTS_WIRE_LAYER CTS_BUFFERS CTS_MAX_SKEW CTS_WIDE_GATE CTS_WIDE_GATE_SINKS CTS_MEMORY_BUFFER MACRO_ROWS_HALO_X HOLD_CORNER LANE_REGEX SETUP_SLACK_MARGIN \
+    ECO_HOLD_CELL ECO_HOLD_CELL_FAST_PS ECO_HOLD_CELL_SLOW_PS))
 
 $(eval $(call layout_stage,9_groute,8_cts,flow/groute.tcl flow/corners.tcl, \
-    ROUTING_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CORNER ANTENNA_MARGIN))
+    ROUTING_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CORNER ANTENNA_MARGIN \
+    ECO_HOLD_CELL ECO_HOLD_CELL_FAST_PS ECO_HOLD_CELL_SLOW_PS))
 $(eval $(call layout_stage,10_droute,9_groute,flow/droute.tcl flow/corners.tcl, \
     ROUTING_ADJUSTMENT HOLD_CORNER DETAILED_ROUTE_ITERATIONS))
 
 $(eval $(call layout_stage,11_eco,10_droute,flow/eco.tcl flow/corners.tcl, \
     ROUTING_ADJUSTMENT SETUP_SLACK_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_CELL_FAST_PS \
-    ECO_HOLD_CELL_SLOW_PS ECO_RESET_PINS ECO_RESET_CELLS HOLD_CORNER DETAILED_ROUTE_ITERATIONS))
+    ECO_HOLD_CELL_SLOW_PS ECO_RECOVER_SETUP_PS ECO_RECOVER_HOLD_PS ECO_SETUP_MARGIN ECO_RESET_PINS ECO_RESET_CELLS HOLD_CORNER DETAILED_ROUTE_ITERATIONS))
 $(eval $(call layout_stage,12_final,11_eco,flow/final.tcl, \
     FILL_CELLS))
 
@@ -162,3 +164,130 @@ clock-report: $(FINAL_DB)
 clock-report-cts: $(LAYOUT_DIR)/8_cts.odb
 	LAYOUT_DB=$(LAYOUT_DIR)/8_cts.odb $(PNR) $(PNR_FLAGS) -log $(LAYOUT_DIR)/clock_report_cts.log \
 	    scripts/clock_report.tcl
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Views of the routed block for chip integration, built from the final
+# database into VIEWS_DIR. The text views are committed under views/ and
+# sign-off compares them with the built ones ([[rebuilt]]).
+VIEWS_DIR  ?= build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_NAME  := $(DESIGN_NAME)
+VIEW_MODES := func shift
+
+# Setup is judged at the slow corner and hold at the fast one, and the
+# SRAM views are of the typical corner only.
+VIEW_SETUP_CORNER   := $(CORNER)
+VIEW_TYPICAL_CORNER := TT
+VIEW_HOLD_CORNER    := $(HOLD_CORNER)
+VIEW_CORNERS        := $(VIEW_SETUP_CORNER) $(VIEW_TYPICAL_CORNER) $(VIEW_HOLD_CORNER)
+
+# The abstract closes the signal layers and M8, whose straps of both
+# rails lie under the M9 supply pins, and leaves M9 open to reach them.
+SUPPLY_PIN_LAYER       := M9
+ABSTRACT_CLOSED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
+PORT_SLACK_LIMIT_PS    := 1.0
+DISPLACEMENT_LIMIT_UM  := 1.0
+
+lower = $(shell echo $(1) | tr A-Z a-z)
+view_side = $(if $(filter $(1),$(VIEW_SETUP_CORNER)),max,min)
+
+VIEW_TEXT := $(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(call lower,$(corner)).lib) \
+             $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc) $(VIEW_NAME)_scan.txt $(VIEW_NAME)_columns.txt
+VIEW_BUILT := $(VIEW_NAME).gds $(VIEW_NAME).v $(VIEW_NAME)_pg.v \
+              $(foreach corner,$(VIEW_SETUP_CORNER) $(VIEW_HOLD_CORNER),$(VIEW_NAME)_$(call lower,$(corner)).spef) \
+              $(VIEW_NAME)_displacement.rpt columns.tcl
+
+.PHONY: views views-commit views-sdc-check
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_TEXT) $(VIEW_BUILT)) views-sdc-check pins
+
+# Copies the built text views into views/ for a commit
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_TEXT)) views/
+	cp $(VIEWS_DIR)/pins.rst doc/pins.rst
+
+# GDS, merged and filled, as sign-off reads it
+$(VIEWS_DIR)/$(VIEW_NAME).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEF abstract and netlists with and without supply pins
+$(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/$(VIEW_NAME)_pg.v &: \
+        $(FINAL_DB) flow/views_abstract.tcl flow/setup.tcl
+	@mkdir -p $(VIEWS_WORK)
+	LAYOUT_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) SUPPLY_PIN_LAYER=$(SUPPLY_PIN_LAYER) \
+	ABSTRACT_CLOSED_LAYERS="$(ABSTRACT_CLOSED_LAYERS)" \
+	$(PNR) $(PNR_FLAGS) -log $(VIEWS_WORK)/abstract.log flow/views_abstract.tcl
+
+# Port timing with the mode's own constraints at the setup and hold
+# corners, which also gives the clock arrivals that the port delays count
+# from
+define view_port_timing
+$(VIEWS_WORK)/$(1)_$(2)_project.tsv $(VIEWS_WORK)/$(1)_$(2)_arrivals.tsv &: \
+        $(FINAL_DB) constraints/$(1).sdc scripts/port_timing.tcl flow/setup.tcl
+	@mkdir -p $(VIEWS_WORK)
+	CORNER=$(2) LAYOUT_DB=$(FINAL_DB) PORT_SDC=constraints/$(1).sdc PORT_SIDE=$(call view_side,$(2)) \
+	PORT_SPEF=$(VIEWS_WORK)/$(1)_$(2)_project.spef PORT_SLACKS=$(VIEWS_WORK)/$(1)_$(2)_project.tsv \
+	PORT_ARRIVALS=$(VIEWS_WORK)/$(1)_$(2)_arrivals.tsv \
+	$(PNR) $(PNR_FLAGS) -log $(VIEWS_WORK)/$(1)_$(2)_project.log scripts/port_timing.tcl
+
+$(VIEWS_WORK)/$(1)_$(2)_written.tsv: $(VIEWS_DIR)/$(VIEW_NAME)_$(1).sdc $(FINAL_DB) scripts/port_timing.tcl flow/setup.tcl
+	CORNER=$(2) LAYOUT_DB=$(FINAL_DB) PORT_SDC=$(VIEWS_DIR)/$(VIEW_NAME)_$(1).sdc PORT_SIDE=$(call view_side,$(2)) \
+	PORT_SPEF=$(VIEWS_WORK)/$(1)_$(2)_written.spef PORT_SLACKS=$$@ \
+	$(PNR) $(PNR_FLAGS) -log $(VIEWS_WORK)/$(1)_$(2)_written.log scripts/port_timing.tcl
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SETUP_CORNER) $(VIEW_HOLD_CORNER), \
+    $(eval $(call view_port_timing,$(mode),$(corner)))))
+
+# SDC of each mode with the port delays written as numbers
+$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: constraints/%.sdc scripts/export_sdc.tcl \
+        $(VIEWS_WORK)/%_$(VIEW_SETUP_CORNER)_arrivals.tsv $(VIEWS_WORK)/%_$(VIEW_HOLD_CORNER)_arrivals.tsv
+	tclsh scripts/export_sdc.tcl $< $(VIEW_SETUP_CORNER) $(VIEWS_WORK)/$*_$(VIEW_SETUP_CORNER)_arrivals.tsv \
+	    $(VIEW_HOLD_CORNER) $(VIEWS_WORK)/$*_$(VIEW_HOLD_CORNER)_arrivals.tsv $@
+
+# The written SDC must time the ports as the mode's own constraints do:
+# the worst slack of every port group within PORT_SLACK_LIMIT_PS
+views-sdc-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SETUP_CORNER) $(VIEW_HOLD_CORNER), \
+        $(VIEWS_WORK)/$(mode)_$(corner)_project.tsv $(VIEWS_WORK)/$(mode)_$(corner)_written.tsv)) \
+        scripts/compare_port_slacks.tcl
+	tclsh scripts/compare_port_slacks.tcl $(PORT_SLACK_LIMIT_PS) \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SETUP_CORNER) $(VIEW_HOLD_CORNER), \
+	    $(mode)/$(corner) $(VIEWS_WORK)/$(mode)_$(corner)_project.tsv $(VIEWS_WORK)/$(mode)_$(corner)_written.tsv)) \
+	    > $(VIEWS_WORK)/sdc_check.rpt; status=$$?; cat $(VIEWS_WORK)/sdc_check.rpt; exit $$status
+
+# Liberty model at each corner, one corner a session, in the functional
+# mode; the setup and hold corners keep their SPEF
+define view_timing
+$(VIEWS_DIR)/$(VIEW_NAME)_$(call lower,$(1)).lib $(if $(filter $(1),$(VIEW_SETUP_CORNER) $(VIEW_HOLD_CORNER)),$(VIEWS_DIR)/$(VIEW_NAME)_$(call lower,$(1)).spef) &: \
+        $(FINAL_DB) $(VIEWS_DIR)/$(VIEW_NAME)_func.sdc flow/views_timing.tcl flow/setup.tcl
+	CORNER=$(1) LAYOUT_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	VIEWS_SDC=$(VIEWS_DIR)/$(VIEW_NAME)_func.sdc VIEWS_SPEF_CORNERS="$(VIEW_SETUP_CORNER) $(VIEW_HOLD_CORNER)" \
+	VIEWS_TYPICAL_CORNER=$(VIEW_TYPICAL_CORNER) \
+	$(PNR) $(PNR_FLAGS) -log $(VIEWS_WORK)/timing_$(1).log flow/views_timing.tcl
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(corner))))
+
+# Scan chains traced from the final netlist and held to the stitch report
+$(VIEWS_DIR)/$(VIEW_NAME)_scan.txt: $(FINAL_DB) scripts/scan_table.py scripts/scan_shift.py
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/scan_table.py $(LAYOUT_DIR)/final.v \
+	    --report $(REPORT_DIR)/scan_chains.rpt --out $@
+
+# Column placement script and its displacement on the routed database:
+# the full report a flop, and the committed summary a column
+$(VIEWS_DIR)/columns.tcl: flow/columns.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEW_NAME)_displacement.rpt $(VIEWS_DIR)/$(VIEW_NAME)_columns.txt &: \
+        $(FINAL_DB) scripts/displacement_report.tcl scripts/column_summary.tcl
+	@mkdir -p $(VIEWS_WORK)
+	LAYOUT_DB=$(FINAL_DB) COLUMN_SITES=$(REPORT_DIR)/$(COLUMN_REPORT) REPORT_DIR=$(VIEWS_WORK) \
+	DISPLACEMENT_LIMIT=$(DISPLACEMENT_LIMIT_UM) \
+	$(PNR) $(PNR_FLAGS) -log $(VIEWS_WORK)/displacement.log scripts/displacement_report.tcl
+	mv $(VIEWS_WORK)/displacement.rpt $(VIEWS_DIR)/$(VIEW_NAME)_displacement.rpt
+	tclsh scripts/column_summary.tcl $(VIEWS_DIR)/$(VIEW_NAME)_displacement.rpt \
+	    $(REPORT_DIR)/$(COLUMN_REPORT) $(VIEWS_DIR)/$(VIEW_NAME)_columns.txt $(DISPLACEMENT_LIMIT_UM)

@@ -102,11 +102,8 @@ reason = "state_q is reset and is only ever given its five named codes"
 
 [[coverage.exclude]]
 module = "snap_mgr"
-text   = ["phase <= serial_load ? PHASE_STORE_DRAIN : PHASE_FINISH;",
-          "PHASE_STORE_DRAIN: begin",
-          "if (!read_store && !bus_store && !write_store) begin",
-          "if (job_store && job_store_slot == job_index) begin"]
-reason = "a lane asks for a store together with an init or committed load only, and sends an end-set load as a job of its own, so no job both stores to and loads from the end-set SRAM"
+text   = ["default: begin"]
+reason = "phase is reset and is only ever given its seven named codes, so the eighth code never occurs"
 
 # ----------------------------------------------------------------------
 # Structure
@@ -130,3 +127,47 @@ names  = ["desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "d
           "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]",
           "desc_data[62]", "desc_data[63]"]
 reason = "bits 63 to 42 of the descriptor are reserved and ignored"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# make views builds them from the routed database, and make views-commit
+# copies the text views into views/.
+[[rebuilt]]
+committed = "views/blackcap_re.lef"
+built     = "build/views/blackcap_re.lef"
+
+[[rebuilt]]
+committed = "views/blackcap_re_ss.lib"
+built     = "build/views/blackcap_re_ss.lib"
+
+[[rebuilt]]
+committed = "views/blackcap_re_tt.lib"
+built     = "build/views/blackcap_re_tt.lib"
+
+[[rebuilt]]
+committed = "views/blackcap_re_ff.lib"
+built     = "build/views/blackcap_re_ff.lib"
+
+[[rebuilt]]
+committed = "views/blackcap_re_func.sdc"
+built     = "build/views/blackcap_re_func.sdc"
+
+[[rebuilt]]
+committed = "views/blackcap_re_shift.sdc"
+built     = "build/views/blackcap_re_shift.sdc"
+
+[[rebuilt]]
+committed = "views/blackcap_re_scan.txt"
+built     = "build/views/blackcap_re_scan.txt"
+
+[[rebuilt]]
+committed = "views/blackcap_re_columns.txt"
+built     = "build/views/blackcap_re_columns.txt"
+
+# The pin table of the integration notes, drawn from the built abstract by
+# make pins
+[[rebuilt]]
+committed = "doc/pins.rst"
+built     = "build/views/pins.rst"

@@ -1,0 +1,408 @@
+..
+   ----------------------------------------------------------------------
+   integration.rst   Placing, clocking and powering the blackcap_re macro
+   ----------------------------------------------------------------------
+
+==================================
+Blackcap-RE Integration Notes
+==================================
+
+----------
+1  Design
+----------
+
+Blackcap-RE is one flat hard macro, ``blackcap_re``, on ASAP7. Its core
+clock ``clk_core`` runs at 1.41 GHz (709 ps) and its fabric clock
+``clk_fab`` at 400 MHz (2.5 ns). It holds ten SRAMs and, in the layout of
+run R22, 132,162 placed cells. The chip carries two instances of the same
+macro, one for each encoding pipe, and each is placed, clocked, powered and
+tested as this document states. The ports and their behaviour are given in
+the Blackcap-RE Interface Specification, and the views that are handed
+over in the Hand-off Views document, section 1.
+
+The figures below come from three runs, and each figure names its run. The
+runs are listed below.
+
+======  ===============================  ===============================================
+Run     Layout                           What ran
+======  ===============================  ===============================================
+R19     older layout, commit 6b63e3b     layout and the project's own checks
+R21     the layout of R19, commit        whole sign-off run, which passed
+        0a70409
+R22     layout of the present RTL        layout and the project's own checks, no
+                                         sign-off run
+======  ===============================  ===============================================
+
+Timing, power and IR drop from the sign-off command are therefore those of
+the older layout, and the clock tree and the pins are those of the
+present one.
+
+-------------
+2  Placement
+-------------
+
+2.1  Outline
+~~~~~~~~~~~~
+
+The die is 308.34 um by 154.17 um (47,536.8 um²), a 2:1 rectangle long
+east to west, with its origin at the south-west corner. The core inside it
+is 304.02 um by 149.85 um (555 rows), 2.16 um from each edge. The outline
+was fixed at RTL freeze and does not change with the layout.
+
+2.2  Orientations
+~~~~~~~~~~~~~~~~~
+
+The block may be placed at R0, MX, MY or R180. Its west and east pins are
+on M4, which runs east to west, and its north and south pins are on M5,
+which runs north to south, so every pin is entered along the direction of
+its layer. The supply straps run north to south on M9, along that layer's
+direction. A rotation by 90 degrees would turn all of these across their
+layers, so R90, R270 and their mirrored forms are not allowed. The
+allowed orientations move the pins as listed below.
+
+===========  =================  ======  ========  ======================  =================
+Orientation  Level, descriptor  Result  Snapshot  AHB-Lite, scan, resets  ``clk_core``
+===========  =================  ======  ========  ======================  =================
+R0           west               east    north     south                   south-west corner
+MY           east               west    north     south                   south-east corner
+MX           west               east    south     north                   north-west corner
+R180         east               west    south     north                   north-east corner
+===========  =================  ======  ========  ======================  =================
+
+The positions of section 3 are given at R0. Under MY an x position along
+the north or south edge becomes 308.34 um less x, and under MX a y
+position along the west or east edge becomes 154.17 um less y. The
+orientation of each instance is chosen so that its ``clk_core`` corner
+faces the end of the chip's clock spine. The figures of this document do
+not depend on the orientation.
+
+2.3  Clock pin
+~~~~~~~~~~~~~~
+
+``clk_core`` is one M5 shape on the south edge, 3.18 um from the
+south-west corner (section 3), where the chip's clock spine ends beside the
+transform block. Inside the block a trunk on M6 and M7 carries it from the
+pin to the middle of the lanes (Blackcap-RE Specification, section 4.1).
+Note that scan inputs lie on both sides of it at 0.096 um, so the spine
+must reach the pin on M5 straight from the south.
+
+2.4  Keep-outs
+~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M8 over the whole die (section 3). The chip
+must place no cell and route no wire over the block on those layers, and
+reaches the signal pins only at the edges. M9 is open over the block,
+because it carries the block's supply straps, and the chip's grid connects
+to them there (section 6). Any other wire that the chip puts on M9 over
+the block must keep clear of the straps. The signal pins stand at
+0.096 um, every second track of their layer, along most of their
+stretches, so the chip's wires must arrive at them straight along their
+tracks.
+
+---------
+3  Pins
+---------
+
+The pins are grouped by edge as the Blackcap-RE Specification, section 5
+states, and the pin placer sets their positions within each stretch for
+every layout. The tables of this section are written by
+``scripts/pin_table.py`` from the abstract of run R22 (``make pins``, which
+``make views`` runs), and sign-off compares them with those of the
+abstract just built.
+
+.. include:: pins.rst
+
+-----------
+4  Clocks
+-----------
+
+4.1  Core clock
+~~~~~~~~~~~~~~~
+
+The insertion delay of ``clk_core`` is the latest arrival at any of its
+29,593 registers and ten SRAM clock pins, with the 5% late derate of the
+constraints, and the skew is that arrival less the earliest. Both are
+measured from the pin on the routed tree of run R22 with its extracted
+wires. The project's clock report (``make clock-report``) times SS only,
+so the TT and FF figures come from the same report run on a copy of the
+R22 database with the corner set to TT and to FF. The figures are listed
+below.
+
+======  ==============  ===========  ==================================
+Corner  Insertion       Skew         Latest sink
+======  ==============  ===========  ==================================
+SS      361.6 ps        40.6 ps      a context flop of lane 2
+TT      284.6 ps        38.2 ps      the clock pin of a level SRAM
+FF      248.6 ps        40.8 ps      the clock pin of a level SRAM
+limit   380 ps at SS    60 ps at SS
+======  ==============  ===========  ==================================
+
+The port budgets of section 7 count from the mean arrival of the clock at
+the block's registers, so the chip balances the clocks of the neighbours
+that launch into the block's ports or capture from them to that mean
+arrival. The
+sign-off run R21 measured it on the layout of R19, as listed below with
+the spread of the 1,414 port registers of ``clk_core`` around it.
+
+======  ====================  ====================  ===================
+Corner  ``clk_core`` mean     ``clk_fab`` mean      Port registers,
+        arrival               arrival               ``clk_core``
+======  ====================  ====================  ===================
+SS      322.4 ps              81.0 ps               within 14.8 ps
+TT      254.9 ps              60.3 ps               within 17.3 ps
+FF      220.1 ps              49.7 ps               within 20.0 ps
+======  ====================  ====================  ===================
+
+The port registers may stray at most 35.45 ps (5% of the period) from the
+mean. For run R22 the project's own checks give the latest and earliest
+arrivals only, and its mean arrival has not been measured.
+
+4.2  Fabric clock
+~~~~~~~~~~~~~~~~~
+
+``clk_fab`` serves only the AHB slave and the fabric half of the bridge,
+and is asynchronous to ``clk_core`` (Blackcap-RE Specification,
+section 4.1). The chip need not balance it with ``clk_core``. Its pin is
+on the south edge among the AHB-Lite pins, and its mean arrival is listed
+in section 4.1.
+
+4.3  Modes
+~~~~~~~~~~
+
+The block is timed in two modes, listed below. Capture in test is timed by
+the func constraints.
+
+=====  ==========================  ===========  ===========  ======================
+Mode   ``test_mode``, ``scan_en``  clk_core     clk_fab      Use
+=====  ==========================  ===========  ===========  ======================
+func   0, 0                        709 ps       2.5 ns       normal operation, and
+                                                             capture in test
+shift  1, 1                        5 ns         5 ns         scan shift at 200 MHz
+=====  ==========================  ===========  ===========  ======================
+
+Both modes add a setup uncertainty of 21 ps on ``clk_core`` and 75 ps on
+``clk_fab``, and a hold uncertainty of 10 ps on both.
+
+-----------
+5  Resets
+-----------
+
+``rst_core_n`` resets the core domain and ``rst_fab_n`` the fabric
+domain. Each is active low, asserted asynchronously and released through a
+two-flop synchronizer in its own domain, so the chip may drive either
+from any source without aligning its release to a clock. In the func mode
+the constraints bound only the wire from the pin to its synchronizer, to
+one period of its clock. In the shift mode the reset pins are timed as
+data, with the tester's budget of section 8.
+
+A core reset alone clears the lanes, the descriptor queue, the start sets,
+the slots and the register bank, and every SRAM word is taken as unknown
+until it is written again. The fabric domain keeps running and records the
+reset in ``CORE_RST``. A fabric reset alone clears the AHB slave and the
+fabric half of the bridge, and the core streams go on. The Interface
+Specification gives each reset alone and sets no order between them, and
+since each acts on its own domain the two may be released in either order.
+
+While a reset is asserted, no port accepts a transfer for the logic behind
+it. After the release of a core reset the ready outputs rise no earlier
+than the second edge of ``clk_core``, and ``desc_ready`` and
+``snap_ready`` are high by the third. A transfer through the bridge completes from the tenth edge
+of ``clk_fab`` after the release, and may end with ERROR before it. The
+register bank is cleared by the reset, so a descriptor that starts from the
+init set returns ``no_start`` until software has written INIT and set
+``CTRL.init_valid``. The behaviour of every port during and after each
+reset is given in the Blackcap-RE Interface Specification, section 8, and
+what each reset clears in the Blackcap-RE Specification, section 4.2.
+
+----------
+6  Power
+----------
+
+6.1  Supply pins
+~~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are 14 straps each on M9, 1.6 um wide at a pitch of
+21.6 um, running north to south over the full height of the core, with
+each ``VSS`` strap 3.2 um west of a ``VDD`` strap (section 3). The chip's grid must connect
+to every strap of both rails, because the drop analysis of section 6.3
+feeds the block at all of them.
+
+6.2  Power
+~~~~~~~~~~
+
+The sign-off run R21 measured the power of one block on the layout of
+R19, at TT in the func mode, with the activity of the testbench's
+sustained workload of dense 16x16 candidates (2,782 ns). The figures are
+listed below.
+
+==============================  ===========
+Part                            Power
+==============================  ===========
+total                           113.8 mW
+internal                        78.6 mW
+switching                       18.7 mW
+leakage                         1.4 mW
+of the total, the clock tree    16.1 mW
+of the total, the ten SRAMs     54.5 mW
+==============================  ===========
+
+Two instances draw 227.7 mW, and one draws about 163 mA at 0.70 V. These
+figures are estimates, because the SRAM power is what their typical-only
+views state, and the activity comes from a simulation without cell delays,
+which leaves out glitches. The power of R22 has not been measured.
+
+6.3  Static IR drop
+~~~~~~~~~~~~~~~~~~~
+
+The specification limits the static drop to 2% of the supply on each rail,
+counting 1.5 mW for each SRAM. The sign-off run R21 measured it at TT on
+the layout of R19 with ideal supplies at the 14 straps of each rail. The
+results are listed below.
+
+=====  ==========  ========  =====  ===================================
+Rail   Drop        Drop      Limit  Worst point (x, y in um)
+=====  ==========  ========  =====  ===================================
+VDD    1.51%       10.5 mV   2%     clock buffer at (139.968, 152.010)
+VSS    1.62%       11.3 mV   2%     clock trunk buffer at (94.932, 37.260)
+=====  ==========  ========  =====  ===================================
+
+In a hierarchy the drops of the levels add, and the limit is shared out
+between them. The 2% is the block's share, measured from its straps, and
+the chip's grid adds its own drop from the chip's supply to the straps of
+each instance. The chip's grid must therefore keep that drop within the
+chip's budget less the block's 2% on each rail, and it counts the block at
+its share rather than at the measured figure, which is an estimate. The
+drop of R22 has not been measured.
+
+-----------
+7  Timing
+-----------
+
+7.1  Port budgets
+~~~~~~~~~~~~~~~~~
+
+Each port has an external delay that the chip must meet, counted from the
+mean arrival of the port's clock at the block's registers (section 4.1).
+The budgets are listed below with the margin that they leave inside the
+block, which is the period less the external delay and the setup
+uncertainty. The minimum external delay is 0 on every port.
+
+=====  ==============================  ========  ======  ========  ========
+Mode   Ports                           Clock     Period  External  Inside
+=====  ==============================  ========  ======  ========  ========
+func   ``lvl_*``, ``desc_*``           clk_core  709 ps  320 ps    368 ps
+func   ``snap_*``                      clk_core  709 ps  355 ps    333 ps
+func   ``res_*``                       clk_core  709 ps  285 ps    403 ps
+func   ``ahb_*``                       clk_fab   2.5 ns  1.1 ns    1,325 ps
+func   scan ports of chains 0 to 23    clk_core  709 ps  320 ps    368 ps
+func   scan ports of chain 24          clk_fab   2.5 ns  1.1 ns    1,325 ps
+shift  every timed port of clk_core    clk_core  5 ns    1.0 ns    3,979 ps
+shift  every timed port of clk_fab     clk_fab   5 ns    1.0 ns    3,925 ps
+=====  ==============================  ========  ======  ========  ========
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
+with 4 fF in the constraints. A chip-level timer that has no view of the
+block's registers uses the SDC views, which hold the same budgets as
+numbers counted from an ideal clock edge at the port, with the clock
+arrival that each delay stands for written above it (Hand-off Views,
+section 2). The timing models of the block at SS, TT and FF, which the
+same section describes, serve a timer that treats the block as one cell.
+
+7.2  Margins
+~~~~~~~~~~~~
+
+The worst slack of the sign-off run R21, on the layout of R19 with its
+extracted wires and 5% OCV, is listed below for each mode and corner.
+
+======  ===========  ==========  ===========  ==========
+Corner  func setup   func hold   shift setup  shift hold
+======  ===========  ==========  ===========  ==========
+SS      +10.9 ps     +18.5 ps    +318.7 ps    +18.5 ps
+TT      +113.2 ps    +13.7 ps    +456.3 ps    +13.7 ps
+FF      +160.0 ps    +6.2 ps     +529.0 ps    +6.2 ps
+======  ===========  ==========  ===========  ==========
+
+The worst setup path at SS in func starts at a port (``lvl_valid`` to the
+writer's beat register), so it is the 320 ps budget of the level stream
+that has 10.9 ps left. The worst output path at SS (``res_data[13]``) has
+82.0 ps left. The worst hold path at FF enters at ``scan_in[4]``.
+
+The project's own timing of run R22, with its extracted wires, gives a
+worst setup slack of +15.0 ps at SS in func, on a path from
+``snap_first`` into the snapshot manager, and a worst hold slack of
++8.2 ps at FF, from ``scan_in[21]``. It times the func mode at SS and FF
+only.
+
+---------
+8  Test
+---------
+
+The block has full scan in 25 chains of 29,716 flops in all, which are
+listed below for run R22.
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and never mixes
+clocks.
+
+============  ============  ==========================================
+Chains        Clock         Flops in each chain
+============  ============  ==========================================
+0 to 23       ``clk_core``  1,233 in 13 chains and 1,232 in 11 chains
+24            ``clk_fab``   135
+============  ============  ==========================================
+
+Some chains invert, so that ``scan_out`` shows the complement of what
+entered ``scan_in``. The scan table of the Hand-off Views document,
+section 3, gives the polarity and the first and last flop of each chain.
+
+For a shift, ``test_mode`` and ``scan_en`` are held at 1 and both clocks
+run at 200 MHz. Every timed port then has the tester's budget of 1.0 ns,
+and in this mode the reset pins drive the resets straight through their
+synchronizers. Both test inputs are held steady through the whole shift and
+are not timed as signals, so the tester must set them before the first
+shift edge and keep them there. Their settling time through the
+``scan_en`` buffer tree (1,352 buffers in 20 levels in run R22) has not
+been measured. In the func mode both are held at 0.
+
+----------------------------------------
+9  Estimates and parts left unchecked
+----------------------------------------
+
+The SRAM views of the kit are typical only. The constraints give the SRAMs
+twice the derate of the other cells (10%), and at SS and FF every path
+that reaches an SRAM is an estimate, as is the minimum period of
+``clk_core`` in the timing models. At FF the latest clock arrival is at an
+SRAM clock pin, whose load comes from the typical view, so the insertion
+delay at FF is an estimate too. The power of section 6.2 and the IR drop
+of section 6.3 rest on the SRAM power that the typical views and the
+1.5 mW counted for each SRAM give, and are estimates.
+
+Sign-off's DRC check ran its deck on 100 of the die's 496 windows, as the
+check draws them, in run R21. The other 396 windows were not checked. The
+SRAMs have no layout in the kit, so DRC and LVS take them as their LEF
+pins only.
+
+The present layout (R22) has had no sign-off run. Its power, IR drop,
+DRC, LVS and timing at TT, and its shift-mode timing, were not measured.
+
+---------------------------
+10  Sources of the figures
+---------------------------
+
+The figures come from the reports below, where a later run of the same
+kind will give them again.
+
+=================================  =====  =========================================================
+Figures                            Run    Source
+=================================  =====  =========================================================
+pins, supply straps, obstructions  R22    the abstract, through ``make pins``
+insertion delay, skew at SS        R22    ``build/layout/reports/clock_report.rpt``
+insertion delay, skew at TT, FF    R22    the same report with ``CORNER`` set to TT and FF
+own setup and hold slack           R22    ``route_paths.rpt``, ``route_hold.rpt`` in
+                                          ``build/layout/reports``
+scan chains                        R22    ``build/layout/reports/scan_chains.rpt``
+mean arrival, port registers       R21    ``build/signoff/full/report.json``, figures
+                                          ``clock_arrival_*`` and the clocks check
+power                              R21    the same, ``power_mw`` and the power figures
+IR drop                            R21    the same, ``ir_drop_pct`` and the ir check
+slack by mode and corner           R21    the same, ``setup_slack_*``, ``hold_slack_*``
+DRC windows                        R21    the same, the drc check's notes
+=================================  =====  =========================================================
