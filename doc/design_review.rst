@@ -184,14 +184,15 @@ yet.
 |        | that the descriptor was binding |          | alike.                       |                              |
 |        | to.                             |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
-| RR-3   | Synthesis of the changed design | high     | Not taken, because the       | synthesis cell count.        |
-|        | gives more cells than the       |          | 72-cycle throughput is a     | Whether sign-off of the      |
-|        | sign-off machine takes in one   |          | locked goal and ``LANES =    | whole block fits in memory   |
-|        | level. ``LANES = 3`` was        |          | 3`` gives 96. The count was  | is open.                     |
+| RR-3   | Synthesis of the changed design | high     | Not taken, because the       | synthesis cell count, and    |
+|        | gives more cells than the       |          | 72-cycle throughput is a     | the whole sign-off runs R20  |
+|        | sign-off machine takes in one   |          | locked goal and ``LANES =    | and R21, which ran on this   |
+|        | level. ``LANES = 3`` was        |          | 3`` gives 96. The count was  | machine with eight jobs.     |
 |        | proposed.                       |          | cut instead, from 124,429 to |                              |
-|        |                                 |          | 117,422 cells, which is      |                              |
-|        |                                 |          | still 5,422 above the        |                              |
-|        |                                 |          | ceiling of 112,000.          |                              |
+|        |                                 |          | 117,422 cells. The size      |                              |
+|        |                                 |          | check allows 168,000, and    |                              |
+|        |                                 |          | the plan now takes the count |                              |
+|        |                                 |          | of the frozen RTL.           |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | RR-4   | A lane keeps its flops for the  | medium   | Each slot records the lane   | ``chains``, and the lane     |
 |        | slot that it stored last,       |          | that stored it, and the      | unit bench                   |

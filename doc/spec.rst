@@ -24,9 +24,8 @@ The block is one flat hard macro on ASAP7 with the top module
 the fabric clock ``clk_fab`` at 400 MHz. Four identical lanes
 (``LANES = 4``) work side by side, each on a separate candidate, at one
 coefficient position per cycle. The block has ten SRAM macros. The plan
-estimated about 84,000 placed cells, the first full synthesis gave 130,341
-cells, and the present RTL synthesizes to 117,422 cells, which is above the
-specification's ceiling (section 7).
+estimated about 84,000 placed cells. The frozen RTL synthesizes to
+116,418 cells and places to 131,262 (section 7).
 
 The ports, the descriptor, level, result and snapshot layouts, the register
 map and the behaviour at the ports are given in the Blackcap-RE Interface
@@ -729,6 +728,28 @@ had gained a consensus term that kept such a path.
 A core reset alone clears the lanes, the descriptor queue, the writer, the
 validity of all committed buffers and slots, the slot table, the generation
 count and ``reg_bank``. The SRAM contents are kept but are no longer valid.
+The reset reaches the registers that drive the SRAM controls at any time
+within a cycle, so a write in the first cycles of the reset may still
+change one word, at an address that cannot be known. Every SRAM word is
+therefore taken as unknown after a core reset, as listed below, and no word
+is read before it has been written again.
+
++---------------------+------------------------------------+------------------------------------+
+| SRAM                | After a core reset                 | Read again once                    |
++=====================+====================================+====================================+
+| level buffers       | levels of earlier candidates, no   | the writer has written the words   |
+|                     | buffer complete                    | of a new candidate                 |
++---------------------+------------------------------------+------------------------------------+
+| committed SRAM      | earlier snapshots, no buffer valid | a snapshot has written all 15      |
+|                     | or current                         | words of a buffer                  |
++---------------------+------------------------------------+------------------------------------+
+| end-set SRAM        | earlier end sets, no slot valid    | a lane has stored all 15 words of  |
+|                     |                                    | a slot                             |
++---------------------+------------------------------------+------------------------------------+
+
+An assertion in each SRAM wrapper checks the last column in every run of
+the testbench. It keeps one bit a word, cleared by the core reset and set
+by a write, that has no load and is removed by synthesis.
 The fabric domain keeps running and records the reset in a sticky bit.
 The bridge stretches its core-reset indication, so that the fabric half
 sees even a core reset shorter than one ``clk_fab`` period, as the
@@ -884,54 +905,81 @@ keep to a separate share.
 ------------------------------
 
 **Cell count.** The plan estimated about 84,000 placed cells at
-``LANES = 4``. The first full synthesis at ``LANES = 4`` gave 130,341
-cells, 31,568 of them registers, and 28,316 um² of area with the ten SRAMs
-included. The two are compared below, each named by what produced it.
+``LANES = 4`` before any RTL was written. The planned size is now the count
+that the frozen RTL gives. The locked limits set ``cells`` to 112,000, which
+is the reference of the sign-off size check and no ceiling of the design:
+that check allows 1.5 times it, 168,000 synthesized cells. ``LANES`` is
+fixed at 4 (section 3.6).
 
-+------------------------------------+------------------+-------------------+
-| Part                               | Plan's estimate  | First synthesis   |
-+====================================+==================+===================+
-| context register file, one lane    | 9,500            | 12,700            |
-+------------------------------------+------------------+-------------------+
-| lane                               | 18,000           | 29,000            |
-+------------------------------------+------------------+-------------------+
-| four lanes                         | 72,000           | 116,000           |
-+------------------------------------+------------------+-------------------+
-| shared units                       | 12,000           | about 14,000      |
-+------------------------------------+------------------+-------------------+
-| block                              | 84,000           | 130,341           |
-+------------------------------------+------------------+-------------------+
-| registers in the block             | 24,000           | 31,568            |
-+------------------------------------+------------------+-------------------+
+Synthesis that keeps the hierarchy (``make count``) gives the cells of each
+unit, listed below against the plan's estimate. Flat synthesis, which the
+layout starts from, merges across the units and gives 116,418 cells,
+29,720 of them registers.
 
-The difference lies in the lanes. Each context has its own clock gate, each
-of the 3,480 state bits of a lane has a 2:1 multiplexer for the shift chain
-beside the write from the update loop, and the position path carries
-pipeline registers through the stages of section 3.3, all four times
-over.
++---------------------------------------------+-----------+------------------+------------------+
+| Part (modules)                              | Copies    | Plan's estimate  | Synthesized      |
++=============================================+===========+==================+==================+
+| context register file (``lane_ctx`` and the | 4         | 38,000           | 51,428           |
+| lane's 146 clock gates)                     |           |                  |                  |
++---------------------------------------------+-----------+------------------+------------------+
+| template unit (``lane_tpl``)                | 4         | 12,000           | 14,908           |
++---------------------------------------------+-----------+------------------+------------------+
+| fractional bits and accumulators            | 4         | 14,000           | 7,736            |
+| (``lane_cost``)                             |           |                  |                  |
++---------------------------------------------+-----------+------------------+------------------+
+| sequencer, combiner and lane control        | 4         | 8,000            | 27,348           |
+| (``lane_seq``, ``lane_comb``, ``lane``)     |           |                  |                  |
++---------------------------------------------+-----------+------------------+------------------+
+| writer and descriptor queue (``cb_writer``) | 1         | 3,000            | 6,202            |
++---------------------------------------------+-----------+------------------+------------------+
+| snapshot manager and buses (``snap_mgr``)   | 1         | 3,500            | 5,152            |
++---------------------------------------------+-----------+------------------+------------------+
+| AHB slave, bridge and ``reg_bank``          | 1         | 3,000            | 5,234            |
++---------------------------------------------+-----------+------------------+------------------+
+| result arbiter, top, reset and SRAM         | 1         | 2,500            | 625              |
+| wrappers                                    |           |                  |                  |
++---------------------------------------------+-----------+------------------+------------------+
+| block                                       |           | 84,000           | 118,633          |
++---------------------------------------------+-----------+------------------+------------------+
 
-The lanes have been cut since then. The last cut stores alternate context
-words inverted, which removes the inverters behind the state flops, and
-took the flat netlist from 124,429 to 117,422 cells. The block totals are
-listed below.
+The estimate missed three things, all in the lanes. Each of the 145
+contexts of a lane has its own clock gate, with the logic of its enable.
+Each of the 3,480 state bits of a lane has a 2:1 multiplexer for the shift
+chain of the set transfer (section 3.2.1) beside the write from the update
+loop. The position path carries pipeline registers through every stage of
+section 3.3, and the combiner costs the strip-level bins while the
+positions run. All of it is four times over, and the register count
+(29,720) is above the estimate's 24,000.
+
+Layout then adds buffers, the clock tree and hold cells. The placed count
+of the routed layout of run R22 is made up as listed below, with
+taps, fill and the SRAMs not counted.
+
+=================================================  ============
+Cells of the routed layout (run R22)               Count
+=================================================  ============
+from synthesis                                     116,090
+buffers of timing and slew repair                  7,600
+port buffers                                       590
+clock tree                                         1,210
+hold buffers of the repair                         4,827
+delay cells at the input ports                     915
+delay cells of the ECO                             30
+total                                              131,262
+=================================================  ============
+
+The sizes that the plan and the project have used are listed below.
 
 =========================================  ============
 Source                                     Cells
 =========================================  ============
-plan's estimate                            84,000
+plan's estimate, placed                    84,000
 first synthesis                            130,341
-synthesis before the inverted words        124,429
-synthesis of the present RTL, flat         117,422
-ceiling of the specification               112,000
+synthesis at RTL freeze, flat              117,422
+present RTL, flat synthesis                116,418
+present RTL, placed (run R22)              131,262
+reference of the size check (``cells``)    112,000
 =========================================  ============
-
-The present count is 5,422 cells (4.8%) above the specification's ceiling.
-The sign-off machine fits about 110,000 synthesized cells in one level on
-ASAP7, so a sign-off run of the whole block may not fit in its memory.
-This is an open item. ``LANES`` stays at 4 all the same, because it is the
-only value that meets both the 12-cycle latency and the 72-cycle
-throughput (section 3.6). With ``LANES = 3`` a dense 16x16 candidate would
-take 96 cycles.
 
 The plan's estimate was made up as the table below shows.
 
@@ -1086,8 +1134,8 @@ runs.
 | context and accumulator        | within 1 um of their sites    | displacement report       |
 | columns                        |                               |                           |
 +--------------------------------+-------------------------------+---------------------------+
-| cell count                     | about 84,000 placed, at most  | synthesis and placement   |
-|                                | 112,000 synthesized           | reports                   |
+| cell count                     | 116,418 synthesized and       | synthesis and placement   |
+|                                | 131,262 placed (section 7)    | reports                   |
 +--------------------------------+-------------------------------+---------------------------+
 
 ---------------

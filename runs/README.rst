@@ -57,6 +57,8 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R21  | 0a70409    | sign-off  | +10.9| 0    | +6.2 |          | 0    | 21166  | r09_signoff_pass.rst          |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R22  | (commit)   | ECO       | +12.8| 0    | +8.4 | 3,654 tr | 0    | 30029  | r10_closure.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in
@@ -65,12 +67,12 @@ demand exceeds the detailed router's capacity, from the congestion estimate
 run after placement. R10's setup miss lies entirely on the scan ports'
 func-mode budgets, since changed; its hold figure is at FF before repair.
 From R12 on, slack and hold are on routed layouts: the sign-off
-command's extraction for R17, R20 and R21, the project's own for R19. R17's hold
+command's extraction for R17, R20 and R21, the project's own for R19 and R22. R17's hold
 figure is the reset pins' removal in the shift mode (func hold at FF is
 +5.1 ps). The project's own figures for R12 to R15 and R18 were timed
 without the extracted wires, which reach the timer only through a SPEF
 that the scripts then did not read back (record of R19 and R20); they are
-kept as they were found. R19's overflow is in tracks after global
+kept as they were found. R19's and R22's overflow is in tracks after global
 routing, before repair. DRC counts the router's violations.
 "(tree)" marks a run of a working tree between commits,
 kept because it decided something; its figures are not reproducible from a
@@ -93,4 +95,6 @@ check of run R17 and leaves 116,559 cells at 62.72% in the same outline
 (run R18). The transition limit of commit 6b63e3b is a constraint, not an
 RTL change, and gives 116,443 cells (R19). The assertion of commit 0a70409
 in the template unit, called for by the surviving mutant 101 of R20,
-leaves the synthesized netlist byte for byte the same (R21).
+leaves the synthesized netlist byte for byte the same (R21). The changes
+of R22 answer a review of the landed work and the timing report of R19, as
+its record says, and give 116,418 cells at 62.81% in the same outline.

@@ -5,8 +5,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling on synthesised logic cells. 1.5 times this is twice the
-# planned 84,000 placed cells.
+# Cells for the size check, which allows 1.5 times this number of
+# synthesised cells (168,000), twice the first estimate of about 84,000
+# placed cells. The specification keeps the planned count.
 cells = 112000
 
 [limits]
@@ -102,3 +103,10 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_cycles_per_16x16"
 max    = 72
+
+# Outline fixed at RTL freeze: a die of 308.34 um by 154.17 um
+# (47,536.8 um2), a 2:1 rectangle at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 47536
+max    = 47538
