@@ -165,7 +165,7 @@ export ECO_HOLD_CELL_SLOW_PS     = 35
 # ECO_RECOVER_SETUP_PS of setup at the slow corner, are taken out where
 # hold at the fast corner keeps ECO_RECOVER_HOLD_PS, in ps
 export ECO_RECOVER_SETUP_PS      = 30
-export ECO_RECOVER_HOLD_PS       = 14
+export ECO_RECOVER_HOLD_PS       = 25
 
 # Setup margin at the slow corner of the repair on the routed database, in ps
 export ECO_SETUP_MARGIN          = 15

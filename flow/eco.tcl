@@ -94,9 +94,13 @@ proc load_pins {record} {
 # needs, and each costs 30 to 40 ps of setup at the slow corner. Cells are
 # taken out of each port's chain one at a time, nearest the port first, and
 # the port is timed again after each. The first cell whose removal leaves
-# less hold than ECO_RECOVER_HOLD_PS goes back in. A joined net is timed
-# without its new wire until it is routed, and the wire then took up to
-# 4 ps of hold (lvl_tag[0], 10 ps kept and 6.2 ps routed, run R22).
+# less hold than ECO_RECOVER_HOLD_PS goes back in. That margin covers two
+# things. A joined net is timed without its new wire until it is routed,
+# and the wire then took up to 4 ps of hold (lvl_tag[0], 10 ps kept and
+# 6.2 ps routed, run R22). Sign-off times one corner at a time and takes
+# another register for the mean clock arrival than this timer does with
+# both corners loaded, which put the input ports' hold at FF up to 9 ps
+# lower (lvl_tag[10], -0.8 ps at sign-off with 14 ps kept, run R23).
 set keep_ps $::env(ECO_RECOVER_HOLD_PS)
 set removed 0
 set ports 0
@@ -188,11 +192,23 @@ foreach name [dict keys $candidates] {
 }
 puts "$recovered of [dict size $candidates] hold buffers on paths near the setup limit taken out"
 
-# Setup of the paths that the removals and the new wires change. The
-# joined nets are timed without their wires here, so the repair keeps a
-# margin (desc_valid to u_cb_writer.desc_bits[32], -1.9 ps after routing
-# without it, run R22).
+# A joined net has more load on its driver, so slew is repaired first.
+# Then setup of the paths that the removals and
+# the new wires change, with a margin because the joined nets are timed
+# without their wires here (desc_valid to u_cb_writer.desc_bits[32],
+# -1.9 ps after routing without it, run R22).
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# The func constraints hold scan_en at 0, so the timer gives its tree no
+# slew and the repair above passes it by, while sign-off's slew check times
+# it as a net that switches (26 pins of the tree over 0.32 ns, worst
+# 0.351 ns at rebuffer1458/A, run R23). The case is lifted for one more
+# repair on the extracted wires, as the stitch stage does before routing.
+set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
+unset_case_analysis $scan_enable
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 $scan_enable
 
 # by name, since a later removal may have taken out a joined net
 foreach name [lsort -unique $joined] {
