@@ -10,8 +10,8 @@
 # with its extracted wires at the reference register, the one whose clock
 # arrives nearest the mean of the registers:
 #
-#   clk_core  SS  g_lane[3].u_lane.u_tpl.column_far[14][4]$_DFFE_PP_/CLK
-#   clk_core  FF  g_lane[1].u_lane.u_ctx.g_ctx[31].state_q[2]$_DFF_P_/CLK
+#   clk_core  SS  g_lane[3].u_lane.u_tpl.column_third[14][4]$_DFFE_PP_/CLK
+#   clk_core  FF  g_lane[0].u_lane.u_comb.x_step[2]$_DFFE_PP_/CLK
 #   clk_fab   SS  u_ahb_bridge.hold_wdata[1]$_DFFE_PP_/CLK
 #   clk_fab   FF  u_ahb_slave.hrdata[11]$_SDFFE_PP0P_/CLK
 #
@@ -74,30 +74,30 @@ set_max_transition 320 [current_design]
 # ----------------------------------------------------------------------
 
 # level and descriptor streams, west
-# clk_core at 343.21 ps (SS)
-set_input_delay -clock clk_core -max 663.21 [get_ports {lvl_valid lvl_first lvl_tag[*] lvl_data[*] desc_valid desc_data[*]}]
-# clk_core at 199.00 ps (FF)
-set_input_delay -clock clk_core -min 199.00 [get_ports {lvl_valid lvl_first lvl_tag[*] lvl_data[*] desc_valid desc_data[*]}]
+# clk_core at 343.20 ps (SS)
+set_input_delay -clock clk_core -max 663.20 [get_ports {lvl_valid lvl_first lvl_tag[*] lvl_data[*] desc_valid desc_data[*]}]
+# clk_core at 199.27 ps (FF)
+set_input_delay -clock clk_core -min 199.27 [get_ports {lvl_valid lvl_first lvl_tag[*] lvl_data[*] desc_valid desc_data[*]}]
 # clk_core at 317.56 ps (SS)
 set_output_delay -clock clk_core -max 2.44 [get_ports {lvl_ready desc_ready}]
-# clk_core at 211.14 ps (FF)
-set_output_delay -clock clk_core -min -211.14 [get_ports {lvl_ready desc_ready}]
+# clk_core at 215.55 ps (FF)
+set_output_delay -clock clk_core -min -215.55 [get_ports {lvl_ready desc_ready}]
 
 # snapshot port, north
-# clk_core at 343.21 ps (SS)
-set_input_delay -clock clk_core -max 698.21 [get_ports {snap_valid snap_first snap_data[*]}]
-# clk_core at 199.00 ps (FF)
-set_input_delay -clock clk_core -min 199.00 [get_ports {snap_valid snap_first snap_data[*]}]
+# clk_core at 343.20 ps (SS)
+set_input_delay -clock clk_core -max 698.20 [get_ports {snap_valid snap_first snap_data[*]}]
+# clk_core at 199.27 ps (FF)
+set_input_delay -clock clk_core -min 199.27 [get_ports {snap_valid snap_first snap_data[*]}]
 # clk_core at 317.56 ps (SS)
 set_output_delay -clock clk_core -max 37.44 [get_ports snap_ready]
-# clk_core at 215.84 ps (FF)
-set_output_delay -clock clk_core -min -215.84 [get_ports snap_ready]
+# clk_core at 213.13 ps (FF)
+set_output_delay -clock clk_core -min -213.13 [get_ports snap_ready]
 
 # result stream, east
-# clk_core at 343.21 ps (SS)
-set_input_delay -clock clk_core -max 628.21 [get_ports res_ready]
-# clk_core at 199.00 ps (FF)
-set_input_delay -clock clk_core -min 199.00 [get_ports res_ready]
+# clk_core at 343.20 ps (SS)
+set_input_delay -clock clk_core -max 628.20 [get_ports res_ready]
+# clk_core at 199.27 ps (FF)
+set_input_delay -clock clk_core -min 199.27 [get_ports res_ready]
 # clk_core at 313.70 ps (SS)
 set_output_delay -clock clk_core -max -28.70 [get_ports {res_data[1] res_data[3] res_data[4] res_data[6] res_data[7] res_data[13] res_data[14] \
     res_data[15] res_data[16] res_data[18] res_data[24] res_data[25] res_data[26] res_data[27] \
@@ -110,8 +110,8 @@ set_output_delay -clock clk_core -max -28.70 [get_ports {res_data[1] res_data[3]
 # clk_core at 317.56 ps (SS)
 set_output_delay -clock clk_core -max -32.56 [get_ports {res_data[0] res_data[2] res_data[5] res_data[8] res_data[9] res_data[10] res_data[11] \
     res_data[12] res_data[17] res_data[19] res_data[20] res_data[21] res_data[22] res_data[23]}]
-# clk_core at 218.24 ps (FF)
-set_output_delay -clock clk_core -min -218.24 [get_ports {res_data[1] res_data[3] res_data[4] res_data[6] res_data[7] res_data[13] res_data[14] \
+# clk_core at 217.95 ps (FF)
+set_output_delay -clock clk_core -min -217.95 [get_ports {res_data[1] res_data[3] res_data[4] res_data[6] res_data[7] res_data[13] res_data[14] \
     res_data[15] res_data[16] res_data[18] res_data[24] res_data[25] res_data[26] res_data[27] \
     res_data[28] res_data[29] res_data[30] res_data[31] res_data[32] res_data[33] res_data[34] \
     res_data[35] res_data[36] res_data[37] res_data[38] res_data[39] res_data[40] res_data[41] \
@@ -119,8 +119,8 @@ set_output_delay -clock clk_core -min -218.24 [get_ports {res_data[1] res_data[3
     res_data[49] res_data[50] res_data[51] res_data[52] res_data[53] res_data[54] res_data[55] \
     res_data[56] res_data[57] res_data[58] res_data[59] res_data[60] res_data[61] res_data[62] \
     res_data[63] res_valid}]
-# clk_core at 211.14 ps (FF)
-set_output_delay -clock clk_core -min -211.14 [get_ports {res_data[0] res_data[2] res_data[5] res_data[8] res_data[9] res_data[10] res_data[11] \
+# clk_core at 215.55 ps (FF)
+set_output_delay -clock clk_core -min -215.55 [get_ports {res_data[0] res_data[2] res_data[5] res_data[8] res_data[9] res_data[10] res_data[11] \
     res_data[12] res_data[17] res_data[19] res_data[20] res_data[21] res_data[22] res_data[23]}]
 
 # AHB-Lite, south, fabric clock
@@ -145,22 +145,25 @@ set_output_delay -clock clk_fab -min -42.12 [get_ports {ahb_hrdata[11]}]
 # The tester's 1 ns budget applies in the shift mode. In this mode the
 # ports get the streams' 320 ps, so the first and last flop of each chain
 # close in one core period like any other port register.
-# clk_core at 343.21 ps (SS)
-set_input_delay -clock clk_core -max 663.21 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
-# clk_core at 199.00 ps (FF)
-set_input_delay -clock clk_core -min 199.00 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
+# clk_core at 343.20 ps (SS)
+set_input_delay -clock clk_core -max 663.20 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
+# clk_core at 199.27 ps (FF)
+set_input_delay -clock clk_core -min 199.27 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
 # clk_core at 317.56 ps (SS)
 set_output_delay -clock clk_core -max 2.44 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[7] \
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[16] \
     scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
 # clk_core at 313.70 ps (SS)
 set_output_delay -clock clk_core -max 6.30 [get_ports {scan_out[6] scan_out[14] scan_out[15] scan_out[21] scan_out[22] scan_out[23]}]
-# clk_core at 215.84 ps (FF)
-set_output_delay -clock clk_core -min -215.84 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[7] \
-    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[16] \
-    scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
-# clk_core at 218.24 ps (FF)
-set_output_delay -clock clk_core -min -218.24 [get_ports {scan_out[6] scan_out[14] scan_out[15] scan_out[21] scan_out[22] scan_out[23]}]
+# clk_core at 207.61 ps (FF)
+set_output_delay -clock clk_core -min -207.61 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[7] \
+    scan_out[8] scan_out[9] scan_out[10] scan_out[13] scan_out[16] scan_out[17]}]
+# clk_core at 217.95 ps (FF)
+set_output_delay -clock clk_core -min -217.95 [get_ports {scan_out[6] scan_out[14] scan_out[15] scan_out[21] scan_out[22] scan_out[23]}]
+# clk_core at 215.55 ps (FF)
+set_output_delay -clock clk_core -min -215.55 [get_ports {scan_out[11] scan_out[19] scan_out[20]}]
+# clk_core at 202.88 ps (FF)
+set_output_delay -clock clk_core -min -202.88 [get_ports {scan_out[12] scan_out[18]}]
 # clk_fab at 79.42 ps (SS)
 set_input_delay -clock clk_fab -max 1179.42 [get_ports {scan_in[24]}]
 # clk_fab at 42.12 ps (FF)
