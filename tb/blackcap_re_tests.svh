@@ -94,6 +94,18 @@
         wait_drained(4000, "coded groups");
       end
 
+    // The same in strips one group wide (4x16 and 4x32), where the coded
+    // flag of the group below alone sets a group's context
+    for (int lane = 0; lane < 4; lane++)
+      for (int log2_height = 4; log2_height <= 5; log2_height++) begin
+        for (int i = 0; i < lane; i++)
+          send(make_candidate(SRC_COMMITTED, '0, 4, 4, PAT_DENSE, 0));
+        candidate = make_candidate(SRC_COMMITTED, '0, 4, log2_height, PAT_ZERO, 0, 1);
+        candidate.fill_groups(rng);
+        send(candidate);
+        wait_drained(4000, "coded groups of narrow strips");
+      end
+
     // last positions 16 to 23 along strips of 32 samples
     for (int log2_side = 2; log2_side <= 5; log2_side++)
       for (int split = 0; split < 2; split++) begin
