@@ -14,28 +14,15 @@ Blackcap-RE Integration Notes
 Blackcap-RE is one flat hard macro, ``blackcap_re``, on ASAP7. Its core
 clock ``clk_core`` runs at 1.41 GHz (709 ps) and its fabric clock
 ``clk_fab`` at 400 MHz (2.5 ns). It holds ten SRAMs and, in the layout of
-run R22, 132,162 placed cells. The chip carries two instances of the same
+run R24, 131,627 placed cells. The chip carries two instances of the same
 macro, one for each encoding pipe, and each is placed, clocked, powered and
 tested as this document states. The ports and their behaviour are given in
 the Blackcap-RE Interface Specification, and the views that are handed
 over in the Hand-off Views document, section 1.
 
-The figures below come from three runs, and each figure names its run. The
-runs are listed below.
-
-======  ===============================  ===============================================
-Run     Layout                           What ran
-======  ===============================  ===============================================
-R19     older layout, commit 6b63e3b     layout and the project's own checks
-R21     the layout of R19, commit        whole sign-off run, which passed
-        0a70409
-R22     layout of the present RTL        layout and the project's own checks, no
-                                         sign-off run
-======  ===============================  ===============================================
-
-Timing, power and IR drop from the sign-off command are therefore those of
-the older layout, and the clock tree and the pins are those of the
-present one.
+The figures below come from run R24, which built the layout of commit
+ff26c2b from a clean clone, ran the project's own checks on it and then
+the whole sign-off run, unless a figure names another run.
 
 -------------
 2  Placement
@@ -106,7 +93,7 @@ tracks.
 The pins are grouped by edge as the Blackcap-RE Specification, section 5
 states, and the pin placer sets their positions within each stretch for
 every layout. The tables of this section are written by
-``scripts/pin_table.py`` from the abstract of run R22 (``make pins``, which
+``scripts/pin_table.py`` from the abstract of run R24 (``make pins``, which
 ``make views`` runs), and sign-off compares them with those of the
 abstract just built.
 
@@ -122,18 +109,18 @@ abstract just built.
 The insertion delay of ``clk_core`` is the latest arrival at any of its
 29,593 registers and ten SRAM clock pins, with the 5% late derate of the
 constraints, and the skew is that arrival less the earliest. Both are
-measured from the pin on the routed tree of run R22 with its extracted
+measured from the pin on the routed tree of run R24 with its extracted
 wires. The project's clock report (``make clock-report``) times SS only,
 so the TT and FF figures come from the same report run on a copy of the
-R22 database with the corner set to TT and to FF. The figures are listed
+R24 database with the corner set to TT and to FF. The figures are listed
 below.
 
 ======  ==============  ===========  ==================================
 Corner  Insertion       Skew         Latest sink
 ======  ==============  ===========  ==================================
-SS      361.6 ps        40.6 ps      a context flop of lane 2
-TT      284.6 ps        38.2 ps      the clock pin of a level SRAM
-FF      248.6 ps        40.8 ps      the clock pin of a level SRAM
+SS      366.9 ps        40.1 ps      a context flop of lane 3
+TT      285.6 ps        32.5 ps      a context flop of lane 3
+FF      246.2 ps        32.2 ps      a header flop of lane 3
 limit   380 ps at SS    60 ps at SS
 ======  ==============  ===========  ==================================
 
@@ -141,21 +128,20 @@ The port budgets of section 7 count from the mean arrival of the clock at
 the block's registers, so the chip balances the clocks of the neighbours
 that launch into the block's ports or capture from them to that mean
 arrival. The
-sign-off run R21 measured it on the layout of R19, as listed below with
-the spread of the 1,414 port registers of ``clk_core`` around it.
+sign-off run R24 measured it as listed below, with the spread of the
+1,413 port registers of ``clk_core`` around it.
 
 ======  ====================  ====================  ===================
 Corner  ``clk_core`` mean     ``clk_fab`` mean      Port registers,
         arrival               arrival               ``clk_core``
 ======  ====================  ====================  ===================
-SS      322.4 ps              81.0 ps               within 14.8 ps
-TT      254.9 ps              60.3 ps               within 17.3 ps
-FF      220.1 ps              49.7 ps               within 20.0 ps
+SS      325.0 ps              75.2 ps               within 11.8 ps
+TT      255.8 ps              56.0 ps               within 12.7 ps
+FF      219.8 ps              46.5 ps               within 13.8 ps
 ======  ====================  ====================  ===================
 
 The port registers may stray at most 35.45 ps (5% of the period) from the
-mean. For run R22 the project's own checks give the latest and earliest
-arrivals only, and its mean arrival has not been measured.
+mean.
 
 4.2  Fabric clock
 ~~~~~~~~~~~~~~~~~
@@ -230,40 +216,40 @@ feeds the block at all of them.
 6.2  Power
 ~~~~~~~~~~
 
-The sign-off run R21 measured the power of one block on the layout of
-R19, at TT in the func mode, with the activity of the testbench's
+The sign-off run R24 measured the power of one block at TT in the func
+mode, with the activity of the testbench's
 sustained workload of dense 16x16 candidates (2,782 ns). The figures are
 listed below.
 
 ==============================  ===========
 Part                            Power
 ==============================  ===========
-total                           113.8 mW
-internal                        78.6 mW
-switching                       18.7 mW
-leakage                         1.4 mW
-of the total, the clock tree    16.1 mW
+total                           113.4 mW
+internal                        78.1 mW
+switching                       18.8 mW
+leakage                         1.5 mW
+of the total, the clock tree    15.8 mW
 of the total, the ten SRAMs     54.5 mW
 ==============================  ===========
 
-Two instances draw 227.7 mW, and one draws about 163 mA at 0.70 V. These
+Two instances draw 226.7 mW, and one draws about 162 mA at 0.70 V. These
 figures are estimates, because the SRAM power is what their typical-only
 views state, and the activity comes from a simulation without cell delays,
-which leaves out glitches. The power of R22 has not been measured.
+which leaves out glitches.
 
 6.3  Static IR drop
 ~~~~~~~~~~~~~~~~~~~
 
 The specification limits the static drop to 2% of the supply on each rail,
-counting 1.5 mW for each SRAM. The sign-off run R21 measured it at TT on
-the layout of R19 with ideal supplies at the 14 straps of each rail. The
+counting 1.5 mW for each SRAM. The sign-off run R24 measured it at TT
+with ideal supplies at the 14 straps of each rail. The
 results are listed below.
 
 =====  ==========  ========  =====  ===================================
 Rail   Drop        Drop      Limit  Worst point (x, y in um)
 =====  ==========  ========  =====  ===================================
-VDD    1.51%       10.5 mV   2%     clock buffer at (139.968, 152.010)
-VSS    1.62%       11.3 mV   2%     clock trunk buffer at (94.932, 37.260)
+VDD    1.50%       10.5 mV   2%     SRAM clock buffer at (139.968, 150.930)
+VSS    1.50%       10.5 mV   2%     SRAM clock buffer at (139.968, 151.200)
 =====  ==========  ========  =====  ===================================
 
 In a hierarchy the drops of the levels add, and the limit is shared out
@@ -271,8 +257,7 @@ between them. The 2% is the block's share, measured from its straps, and
 the chip's grid adds its own drop from the chip's supply to the straps of
 each instance. The chip's grid must therefore keep that drop within the
 chip's budget less the block's 2% on each rail, and it counts the block at
-its share rather than at the measured figure, which is an estimate. The
-drop of R22 has not been measured.
+its share rather than at the measured figure, which is an estimate.
 
 -----------
 7  Timing
@@ -311,34 +296,37 @@ same section describes, serve a timer that treats the block as one cell.
 7.2  Margins
 ~~~~~~~~~~~~
 
-The worst slack of the sign-off run R21, on the layout of R19 with its
+The worst slack of the sign-off run R24, with its
 extracted wires and 5% OCV, is listed below for each mode and corner.
 
 ======  ===========  ==========  ===========  ==========
 Corner  func setup   func hold   shift setup  shift hold
 ======  ===========  ==========  ===========  ==========
-SS      +10.9 ps     +18.5 ps    +318.7 ps    +18.5 ps
-TT      +113.2 ps    +13.7 ps    +456.3 ps    +13.7 ps
-FF      +160.0 ps    +6.2 ps     +529.0 ps    +6.2 ps
+SS      +24.2 ps     +18.4 ps    +339.6 ps    +18.4 ps
+TT      +109.7 ps    +13.4 ps    +469.8 ps    +13.4 ps
+FF      +152.3 ps    +6.5 ps     +539.0 ps    +6.5 ps
 ======  ===========  ==========  ===========  ==========
 
-The worst setup path at SS in func starts at a port (``lvl_valid`` to the
-writer's beat register), so it is the 320 ps budget of the level stream
-that has 10.9 ps left. The worst output path at SS (``res_data[13]``) has
-82.0 ps left. The worst hold path at FF enters at ``scan_in[4]``.
+The worst setup path at SS in func starts at a port (``snap_first`` to
+the snapshot manager's queue), so it is the 355 ps budget of the snapshot
+port that has 24.2 ps left. The worst hold path at FF enters at
+``snap_data[22]``.
 
-The project's own timing of run R22, with its extracted wires, gives a
-worst setup slack of +15.0 ps at SS in func, on a path from
-``snap_first`` into the snapshot manager, and a worst hold slack of
-+8.2 ps at FF, from ``scan_in[21]``. It times the func mode at SS and FF
-only.
+The project's own timing of run R24, with its extracted wires, gives a
+worst setup slack of +15.0 ps at SS in func, on the same path from
+``snap_first``, and a worst hold slack of +8.5 ps at FF, from lane 2's
+context register file into the snapshot manager's load register. It
+times the func mode at SS and FF only, and it reads the input ports' hold
+up to about 10 ps higher than sign-off, which takes another register for
+the mean arrival and clocks the writer's input registers later (run
+record of R23).
 
 ---------
 8  Test
 ---------
 
 The block has full scan in 25 chains of 29,716 flops in all, which are
-listed below for run R22.
+listed below for run R24.
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and never mixes
 clocks.
 
@@ -359,7 +347,7 @@ and in this mode the reset pins drive the resets straight through their
 synchronizers. Both test inputs are held steady through the whole shift and
 are not timed as signals, so the tester must set them before the first
 shift edge and keep them there. Their settling time through the
-``scan_en`` buffer tree (1,352 buffers in 20 levels in run R22) has not
+``scan_en`` buffer tree (1,460 buffers in 17 levels in run R24) has not
 been measured. In the func mode both are held at 0.
 
 ----------------------------------------
@@ -369,19 +357,19 @@ been measured. In the func mode both are held at 0.
 The SRAM views of the kit are typical only. The constraints give the SRAMs
 twice the derate of the other cells (10%), and at SS and FF every path
 that reaches an SRAM is an estimate, as is the minimum period of
-``clk_core`` in the timing models. At FF the latest clock arrival is at an
-SRAM clock pin, whose load comes from the typical view, so the insertion
-delay at FF is an estimate too. The power of section 6.2 and the IR drop
+``clk_core`` in the timing models. The loads of the SRAM clock pins come
+from the typical views at every corner, so the arrivals at those pins are
+estimates too. The power of section 6.2 and the IR drop
 of section 6.3 rest on the SRAM power that the typical views and the
 1.5 mW counted for each SRAM give, and are estimates.
 
 Sign-off's DRC check ran its deck on 100 of the die's 496 windows, as the
-check draws them, in run R21. The other 396 windows were not checked. The
+check draws them, in run R24. The other 396 windows were not checked. The
 SRAMs have no layout in the kit, so DRC and LVS take them as their LEF
 pins only.
 
-The present layout (R22) has had no sign-off run. Its power, IR drop,
-DRC, LVS and timing at TT, and its shift-mode timing, were not measured.
+The release bars of the sign-off command were not applied in R24; the
+release run is still to come.
 
 ---------------------------
 10  Sources of the figures
@@ -393,16 +381,16 @@ kind will give them again.
 =================================  =====  =========================================================
 Figures                            Run    Source
 =================================  =====  =========================================================
-pins, supply straps, obstructions  R22    the abstract, through ``make pins``
-insertion delay, skew at SS        R22    ``build/layout/reports/clock_report.rpt``
-insertion delay, skew at TT, FF    R22    the same report with ``CORNER`` set to TT and FF
-own setup and hold slack           R22    ``route_paths.rpt``, ``route_hold.rpt`` in
+pins, supply straps, obstructions  R24    the abstract, through ``make pins``
+insertion delay, skew at SS        R24    ``build/layout/reports/clock_report.rpt``
+insertion delay, skew at TT, FF    R24    the same report with ``CORNER`` set to TT and FF
+own setup and hold slack           R24    ``route_paths.rpt``, ``route_hold.rpt`` in
                                           ``build/layout/reports``
-scan chains                        R22    ``build/layout/reports/scan_chains.rpt``
-mean arrival, port registers       R21    ``build/signoff/full/report.json``, figures
+scan chains                        R24    ``build/layout/reports/scan_chains.rpt``
+mean arrival, port registers       R24    ``build/signoff/full/report.json``, figures
                                           ``clock_arrival_*`` and the clocks check
-power                              R21    the same, ``power_mw`` and the power figures
-IR drop                            R21    the same, ``ir_drop_pct`` and the ir check
-slack by mode and corner           R21    the same, ``setup_slack_*``, ``hold_slack_*``
-DRC windows                        R21    the same, the drc check's notes
+power                              R24    the same, ``power_mw`` and the power figures
+IR drop                            R24    the same, ``ir_drop_pct`` and the ir check
+slack by mode and corner           R24    the same, ``setup_slack_*``, ``hold_slack_*``
+DRC windows                        R24    the same, the drc check's notes
 =================================  =====  =========================================================

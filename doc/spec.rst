@@ -25,7 +25,7 @@ the fabric clock ``clk_fab`` at 400 MHz. Four identical lanes
 (``LANES = 4``) work side by side, each on a separate candidate, at one
 coefficient position per cycle. The block has ten SRAM macros. The plan
 estimated about 84,000 placed cells. The frozen RTL synthesizes to
-116,418 cells and places to 131,262 (section 7).
+116,418 cells and places to 131,627 (section 7).
 
 The ports, the descriptor, level, result and snapshot layouts, the register
 map and the behaviour at the ports are given in the Blackcap-RE Interface
@@ -952,20 +952,20 @@ positions run. All of it is four times over, and the register count
 (29,720) is above the estimate's 24,000.
 
 Layout then adds buffers, the clock tree and hold cells. The placed count
-of the routed layout of run R22 is made up as listed below, with
+of the routed layout of run R24 is made up as listed below, with
 taps, fill and the SRAMs not counted.
 
 =================================================  ============
-Cells of the routed layout (run R22)               Count
+Cells of the routed layout (run R24)               Count
 =================================================  ============
 from synthesis                                     116,090
-buffers of timing and slew repair                  7,600
+buffers of timing and slew repair                  7,611
 port buffers                                       590
 clock tree                                         1,210
-hold buffers of the repair                         4,827
-delay cells at the input ports                     915
+hold buffers of the repair                         4,851
+delay cells at the input ports                     1,245
 delay cells of the ECO                             30
-total                                              131,262
+total                                              131,627
 =================================================  ============
 
 The sizes that the plan and the project have used are listed below.
@@ -977,7 +977,7 @@ plan's estimate, placed                    84,000
 first synthesis                            130,341
 synthesis at RTL freeze, flat              117,422
 present RTL, flat synthesis                116,418
-present RTL, placed (run R22)              131,262
+present RTL, placed (run R24)              131,627
 reference of the size check (``cells``)    112,000
 =========================================  ============
 
@@ -1035,8 +1035,8 @@ core at 63%                                        45,717 um²
 In whole rows and sites the core is 304.02 um by 149.85 um (555 rows of
 5,630 sites), and with a margin of 2.16 um on each side the die is
 308.34 um by 154.17 um. The utilization at floorplan is 62.86%, counted
-with the taps as placed, for the netlist at RTL freeze, and 62.72% after
-the change to the reset bypass. A column of three level SRAMs is 126 um tall,
+with the taps as placed, for the netlist at RTL freeze, 62.72% after
+the change to the reset bypass, and 62.81% for the RTL of run R24. A column of three level SRAMs is 126 um tall,
 which leaves 24 um of the core height.
 
 **Port budgets.** The margin inside the block is the period less the
@@ -1135,7 +1135,7 @@ runs.
 | columns                        |                               |                           |
 +--------------------------------+-------------------------------+---------------------------+
 | cell count                     | 116,418 synthesized and       | synthesis and placement   |
-|                                | 131,262 placed (section 7)    | reports                   |
+|                                | 131,627 placed (section 7)    | reports                   |
 +--------------------------------+-------------------------------+---------------------------+
 
 ---------------

@@ -57,7 +57,11 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R21  | 0a70409    | sign-off  | +10.9| 0    | +6.2 |          | 0    | 21166  | r09_signoff_pass.rst          |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
-| R22  | (commit)   | ECO       | +12.8| 0    | +8.4 | 3,654 tr | 0    | 30029  | r10_closure.rst               |
+| R22  | 304d7a1    | ECO       | +12.8| 0    | +8.4 | 3,654 tr | 0    | 30029  | r10_closure.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R23  | 304d7a1    | sign-off  |      |      | -0.8 |          |      |        | r10_closure.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R24  | ff26c2b    | sign-off  | +24.2| 0    | +6.5 | 3,654 tr | 0    | 21128  | r10_closure.rst               |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
@@ -67,7 +71,7 @@ demand exceeds the detailed router's capacity, from the congestion estimate
 run after placement. R10's setup miss lies entirely on the scan ports'
 func-mode budgets, since changed; its hold figure is at FF before repair.
 From R12 on, slack and hold are on routed layouts: the sign-off
-command's extraction for R17, R20 and R21, the project's own for R19 and R22. R17's hold
+command's extraction for R17, R20, R21, R23 and R24, the project's own for R19 and R22. R17's hold
 figure is the reset pins' removal in the shift mode (func hold at FF is
 +5.1 ps). The project's own figures for R12 to R15 and R18 were timed
 without the extracted wires, which reach the timer only through a SPEF
@@ -79,7 +83,7 @@ kept because it decided something; its figures are not reproducible from a
 commit.
 
 ``signoff.csv`` in this folder is generated: the sign-off command wrote it
-in run R20 (``--record``), and its record check compares later runs with it.
+in run R24 (``--record``), and its record check compares later runs with it.
 
 RTL freeze
 ==========

@@ -146,3 +146,122 @@ R22's worst setup path runs from ``desc_valid`` to
 register file of lane 2 to ``u_snap_mgr.ld_data[120]``. The 54 more scan
 flops are the writer's shape registers. A whole sign-off run of R22 had not
 been made when this record was written.
+
+=====================================================
+R23  Whole sign-off run of R22, two misses
+=====================================================
+
+R23 is the first whole sign-off run of the layout of R22, from a clean
+clone of commit 304d7a1 with its own build folder. ``make signoff
+SIGNOFF_FLAGS="--record --release"`` built everything and ran the
+project's own checks, but its sign-off run stopped at once, since the
+command writes the record only in a run of its own::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The run was then started alone, ``signoff run signoff/blackcap_re.toml
+-j 8 --record``, on the same build. The final DEF and the committed text
+views of that build equal the ones of R22 byte for byte. It failed on two
+items::
+
+    FAIL  electrical   11 of 13 items passed, 1930 s
+            fail slew/func/SS: 26 pins over; worst rebuffer1458/A 0.3507 ns (at most 0.32)
+    FAIL  slack        43 of 45 items passed, 1956 s
+            fail hold/func/FF: -0.000776 ns (at least 0), lvl_tag[10] to u_cb_writer.beat[138]$_DFFE_PP_/D;
+            1 of 61098 endpoints miss, by 0.000776 ns in all
+
+The 26 pins are on the ``scan_en`` tree. The func constraints hold
+``scan_en`` at 0 and the shift constraints at 1, so the timer of the flow
+gives the tree no slew, and no repair after the stitch stage sees it,
+while sign-off's slew check times the tree as a net that switches. With
+the case lifted the project's timer found 32 pins over 0.32 ns on the
+same database. The hold ECO now lifts the case for one slew repair on the
+extracted wires; on the new layout the same count is 0.
+
+The hold miss is at an input register of the writer. The project's timer
+gave the path +9.8 ps on the same database: sign-off clocks
+``u_cb_writer.beat[138]`` 6.8 ps later (243.9 ps against 237.1 ps at FF)
+and counts the input from a register 2.5 ps earlier. The ECO had taken the
+port's delay cells out down to 14 ps of hold by its own timing. It now
+keeps 25 ps. The next sign-off hold figures at the writer's inputs were
++1.0 ps (``lvl_data[52]``) and +3.6 ps (``lvl_tag[11]``), all from ports
+whose cells the ECO had thinned.
+
+The run was stopped after 87 minutes, once the two misses were mended in
+a new layout, so that the whole run of that layout could start; routing,
+sdc, clocks, record and goals had not reported by then, and the run wrote
+no ``runs/signoff.csv``. The checks that reported passed: lock, rebuilt (9 of 9), size,
+structure, design, bench, placement, crossings, equiv, coverage, lvs,
+grid, rtl, parasitics, corners, gatesim, power, macros, drc, ir and
+mutants. Coverage left out three points of ``snap_mgr``: the exclusion's
+text, ``default: begin``, also matches two other case arms of the module,
+which the runs do reach, so they are left out without need. The mutant
+draw moved with the edited scan package. Mutant 9 (``ahb_hrdata``) is now
+caught by the snapshots run, mutant 19 (the reset of ``flops_slot_q``)
+was proved equivalent, and two survive: 101, as before, and 14, a bit of
+the ``triangle`` term in the index of the group below in lane 1's
+combiner. Read through ``diag_index``, the corner term with that bit
+stuck changes only the index below group 0, whose coded flag is inferred
+and never read; no proof of that was run. A bench case with coded-group
+maps of strips one group wide was added after it; it does not catch the
+survivor.
+
+=====================================================
+R24  Whole sign-off run of the closure layout
+=====================================================
+
+R24 built commit ff26c2b (the ECO of edb326e and the bench case of
+ff26c2b on top of R22's RTL) from a fresh clone with an empty build
+folder: ``make gds views`` in 11 minutes, then ``make own-checks``, which
+all passed, and ``signoff run signoff/blackcap_re.toml -j 8 --record --out
+build/signoff/full``, which took 109 minutes. Its final DEF and its
+text views equal those of the working build byte for byte. The hold ECO
+took out 118 delay cells at 115 input ports and 60 of 130 hold buffers on
+paths near the setup limit, repaired the slew of one joined net and of six
+nets of the ``scan_en`` tree (10 buffers), and mended 10 hold ends.
+
+::
+
+    PASS  rebuilt      9 of 9 items passed, 3 s
+    PASS  size         2 of 2 items passed, 100 s
+    PASS  electrical   13 of 13 items passed, 2444 s
+    PASS  slack        45 of 45 items passed, 2490 s
+    PASS  ir           2 of 2 items passed, 2790 s
+    PASS  drc          3 of 3 items passed, 3166 s
+    PASS  mutants      2 of 2 items passed, 3272 s
+    PASS  routing      6 of 6 items passed, 6485 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS blackcap_re: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The before-and-after table below compares R24 with R20, the whole run of
+R19's layout whose margins the closure was to keep.
+
+====================================  ==========================  ==========================
+Figure (sign-off unless marked)       R20 (6b63e3b)               R24 (ff26c2b)
+====================================  ==========================  ==========================
+setup slack, func SS, TT, FF          +10.9, +113.2, +160.0 ps    +24.2, +109.7, +152.3 ps
+setup slack, shift SS, TT, FF         +318.7, +456.3, +529.0 ps   +339.6, +469.8, +539.0 ps
+hold slack, SS, TT, FF, both modes    +18.5, +13.7, +6.2 ps       +18.4, +13.4, +6.5 ps
+own timing, setup SS and hold FF      +2.1, +5.9 ps (R19)         +15.0, +8.5 ps
+clk_core mean arrival SS, skew        322.4, 39.4 ps              325.0, 38.0 ps
+clock slew at TT                      29.0 ps                     32.6 ps
+port skew                             20.0 ps                     14.2 ps
+IR drop VDD, VSS                      1.51%, 1.62%                1.50%, 1.50%
+power on the workload                 113.8 mW                    113.4 mW
+synthesized, placed cells             116,433, 132,494            116,408, 131,627
+wire length                           1,196,513 um                1,202,407 um
+mutants caught, all and control       29/30, 19/20                29/30, 19/20
+coverage, lines and branches          100%, 100%                  100%, 100%
+====================================  ==========================  ==========================
+
+Setup at SS in func gained 13.3 ps; its worst path now runs from
+``snap_first`` into the snapshot manager's queue. Hold at FF is 0.3 ps
+above R20's; its worst path enters at ``snap_data[22]`` and ends in the
+snapshot manager's queue. The margins of R20 are therefore kept, hold
+with little to spare.
+
+Not run or not judged in R24: the release bars (``--release``), antenna
+(the kit has no antenna rules), frozen and levels (no frozen design and no
+hardened blocks), faults (none configured), DRC on 396 of the die's 496
+windows, and proofs for the two surviving mutants.

@@ -1,15 +1,15 @@
 name,figure,value
 blackcap_re,bench_cycles_per_16x16,72
-blackcap_re,cell_area_um2,21166.4
+blackcap_re,cell_area_um2,21128.2
 blackcap_re,core_area_um2,45557.4
 blackcap_re,die_area_um2,47536.8
 blackcap_re,excepted_endpoints,320
 blackcap_re,exceptions,16
-blackcap_re,hold_slack_ns,0.006228
+blackcap_re,hold_slack_ns,0.006543
 blackcap_re,max_delays_ns,3.209
 blackcap_re,period_ns,0.709
-blackcap_re,power_mw,113.833
-blackcap_re,setup_slack_ns,0.010919
-blackcap_re,synth_cells,116433
-blackcap_re,timed_endpoints,122254
-blackcap_re,wire_length_um,1.19651e+06
+blackcap_re,power_mw,113.35
+blackcap_re,setup_slack_ns,0.024243
+blackcap_re,synth_cells,116408
+blackcap_re,timed_endpoints,122466
+blackcap_re,wire_length_um,1.20241e+06

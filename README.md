@@ -17,66 +17,92 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout of blackcap_re](doc/layout_routed.png)
 
-The routed layout of run R22, drawn from its final DEF by `make
+The routed layout of run R24, drawn from its final DEF by `make
 doc-image`: the level SRAMs in three mirrored columns on the west edge,
 the snapshot pair at the two north corners of the lanes, and the four
 lanes' context columns in the middle under the channel between them. The
 block is routed on M2 to M7 with no router violation.
 
-R22 is the layout of the RTL after the changes that a review of the
-landed work asked for: the INIT read words padded so that no read gives
-x, the unreachable store-drain phase of the snapshot manager removed, an
-assertion in each SRAM wrapper that no word is read after a core reset
-before it is written again, assertions for the premises of surviving
-mutants 9 and 19, and the writer's scan shape terms registered a stage
-earlier. Input ports now get their hold delay on their own nets, and the
-hold ECO takes out delay cells and hold buffers that the estimates before
-routing asked for in excess. The run record "R22  Review answers in the
-RTL, input hold, layout" has the details. The whole sign-off run of R22
-(R23) had not been made when these figures were written, so the sign-off
-figures below are those of R20 and R21 on the older layout of R19.
+Run R24 built commit ff26c2b from a clean clone to GDS and the hand-off
+views, ran the project's own checks, which all passed, and then the whole
+sign-off run with `--record`, which ended in **SIGNOFF PASS**
+(29 checks passed; frozen, antenna, levels and faults not applicable, and record not compared, since this run wrote it). `signoff/pending` is empty. The locked limits hold the
+frozen outline as a goal on `die_area_um2`, which the goals check judged
+with the throughput goal. The run record is "R24  Whole sign-off run of
+the closure layout" in runs/, and the figures that sign-off records are in
+`runs/signoff.csv`. The release run (`--release`) has not been made.
 
-The figures below name their runs: R22 is the project's own checks on the
-present layout, R20 and R21 the whole sign-off runs of R19's layout. Timing
-is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, and hold at the fast corner (FF), on
-extracted parasitics.
+R24's layout follows a review of the landed work: the INIT read words
+padded so that no read gives x, the unreachable store-drain phase of the
+snapshot manager removed, an assertion in each SRAM wrapper that no word
+is read after a core reset before it is written again, checks on the
+premises of surviving mutants 9 and 19, the writer's scan shape terms
+registered a stage earlier, input hold delay on the ports' own nets, and
+a hold ECO that takes out the delay that the estimates before routing
+asked for in excess and repairs the scan enable tree's slew (run records
+"R22", "R23" and "R24").
+
+The figures below come from R24, sign-off and own checks, unless a row
+names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and the specification's uncertainty, and hold at the fast corner
+(FF), on extracted parasitics.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, setup at SS | 709 ps | worst slack +12.8 ps by the project's own timing (R22); sign-off on the older layout +10.9 ps in func, +318.7 ps in shift (R20) | met |
-| Hold at FF | met | +8.4 ps by the project's own timing (R22); sign-off on the older layout +6.2 ps (R20) | met |
-| Fabric clock | 2.5 ns | met (R20, R22) | met |
-| Constraints, both modes | func and shift | sdc, exceptions, constrained and clocks pass (R20); route check passes (R22) | met |
-| Insertion delay, skew of clk_core | 380 ps, 60 ps | 366.9 ps, 40.1 ps over every register and SRAM clock pin on the extracted wires at SS (R22, `make clock-report`) | met |
-| SLVT share | at most 28% | 4.7% of 131,262 cells (R22, `make check-vt`) | met |
+| Core clock, setup at SS | 709 ps | worst slack +24.2 ps in func, +339.6 ps in shift; +15.0 ps by the project's own timing | met |
+| Hold at FF | met | +6.5 ps in both modes; +8.5 ps by the project's own timing | met |
+| Fabric clock | 2.5 ns | met | met |
+| Constraints, both modes | func and shift | sdc, exceptions, constrained and clocks pass | met |
+| Insertion delay, skew of clk_core | 380 ps, 60 ps | 366.9 ps, 40.1 ps over every register and SRAM clock pin on the extracted wires at SS (`make clock-report`); sign-off: mean arrival 325.0 ps, skew 38.0 ps | met |
+| SLVT share | at most 28% | 4.6% of 131,627 cells (`make check-vt`) | met |
 | Latency, last read to result | at most 12 cycles | 9 alone, 12 with four lanes together (RTL assertion, latency run) | met in simulation |
-| Throughput, dense 16x16 | at most 72 cycles | 72 (workload run, testbench of R22's RTL) | met, no margin |
-| Outline | 2:1 at 63%, frozen | 308.34 x 154.17 um (47,536.8 um2), 62.81% at the floorplan (R22) | met, frozen |
-| Routing layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no router violation (R22) | met |
-| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.51% on VDD and 1.62% on VSS at TT on the older layout (R20) | met on R19's layout |
-| Column displacement | within 1 um | 0.000 um for all 14,188 scripted flops on the routed database (R22, `make check-columns`) | met |
-| Cell count | first estimate about 84,000 placed; the plan now takes the frozen RTL's count | 116,418 synthesized, 131,262 placed (R22) | as planned (specification, section 7) |
-| Testbench | passes | 9 of 9 runs pass (R22's RTL) | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with three listed exclusions (R22's RTL) | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 on the older RTL (R21) | met on the older RTL |
-| Scan | every chain shifts | 25 chains of 29,716 flops shift (R22, `make scan-shift`) | met |
-| Equivalence | final netlist equals RTL | proved with scan held off (R22, `make equiv`) | met |
-| Netlist after reset, four states | no unknown control output | none unknown in 600 cycles on the synthesized and on the final netlist (R22, `make xprop xprop-final`) | met |
-| Clock-domain crossings | every crossing synchronized or qualified | all six items pass (R20) | met on R19's layout |
-| Slew and capacitance | Liberty's and the SDC's limits | electrical check passes (R20) | met on R19's layout |
-| DRC, LVS | no class of error beyond a stock block's | pass, DRC on 100 of the die's 496 windows (R20) | met on R19's layout |
+| Throughput, dense 16x16 | at most 72 cycles | 72 (workload run; goal judged) | met, no margin |
+| Outline | 2:1 at 63%, frozen | 308.34 x 154.17 um (47,536.8 um2, goal judged), 62.81% at the floorplan | met, frozen |
+| Routing layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, no router violation; the routing check passes | met |
+| Static IR drop | 2% per rail, 1.5 mW per SRAM | 1.50% on VDD and 1.50% on VSS at TT, fed at the 14 M9 pin shapes of each rail | met |
+| Column displacement | within 1 um | 0.000 um for all 14,188 scripted flops on the routed database (`make check-columns`) | met |
+| Cell count | first estimate about 84,000 placed; the plan now takes the frozen RTL's count | 116,418 synthesized, 131,627 placed | as planned (specification, section 7) |
+| Testbench | passes | 9 of 9 runs pass | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with three listed exclusions | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught; survivors 14 and 101 | met |
+| Scan | every chain shifts | 25 chains of 29,716 flops shift (`make scan-shift`) | met |
+| Equivalence | final netlist equals RTL | proved with scan held off (`make equiv`); equiv and rtl checks pass | met |
+| Netlist after reset, four states | no unknown control output | none unknown in 600 cycles on the synthesized and on the final netlist (`make xprop xprop-final`) | met |
+| Clock-domain crossings | every crossing synchronized or qualified | all six items pass | met |
+| Slew and capacitance | Liberty's and the SDC's limits | electrical check passes | met |
+| DRC, LVS | no class of error beyond a stock block's | pass, DRC on 100 of the die's 496 windows | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan table, columns | built by `make views`; the committed text views equal the built ones (rebuilt, 9 of 9) | met |
 
 What is closed: the specification with the planned size of the frozen
 RTL, the reference model, the RTL at full size with `LANES = 4`, the
 self-checking testbench with full coverage, the constraints of both modes,
 synthesis, the floorplan, scan stitching, the clock tree within its
 insertion and skew limits, routing on M1 to M7 with no router violation,
-the hold ECO, fill, GDS, the hand-off views (`make views`, listed in
-[views/README.rst](views/README.rst)) and the integration notes
-([doc/integration.rst](doc/integration.rst)). `signoff/pending` is empty.
-What is open: the whole sign-off run of R22's layout; DRC runs on 100 of
-the die's 496 windows, as the sign-off check draws them.
+the hold ECO, fill, GDS, the whole sign-off run (R24), the hand-off views
+and the integration notes ([doc/integration.rst](doc/integration.rst)).
+What is open: the release run; DRC runs on 100 of the die's 496 windows,
+as the sign-off check draws them; surviving mutant 14 is taken as
+equivalent by reading (the index below the first coded group, whose flag
+is inferred), without a proof or an assertion yet.
+
+## Hand-off views
+
+`make views` builds the views from the routed database into build/views/,
+and `make signoff` builds them before the sign-off run. The text views are
+committed in [views/](views/README.rst) and doc/pins.rst, and `make
+views-commit` copies them there after a new layout.
+
+| View | File in build/views/ | Committed |
+|---|---|---|
+| GDS, merged and filled | blackcap_re.gds | no |
+| LEF abstract | blackcap_re.lef | views/ |
+| Liberty at SS, TT, FF | blackcap_re_ss.lib, _tt.lib, _ff.lib | views/ |
+| Netlist, without and with supply pins | blackcap_re.v, blackcap_re_pg.v | no |
+| SPEF at SS and FF | blackcap_re_ss.spef, _ff.spef | no |
+| SDC of func and shift | blackcap_re_func.sdc, _shift.sdc | views/ |
+| Scan chain table | blackcap_re_scan.txt | views/ |
+| Column placement script and displacement | columns.tcl, blackcap_re_displacement.rpt, blackcap_re_columns.txt | the summary, views/ |
+| Pin table of the integration notes | pins.rst | doc/pins.rst |
 
 ## RTL freeze
 
