@@ -717,9 +717,7 @@ module snap_mgr
           end
         end
 
-        default: begin
-          phase <= PHASE_IDLE;
-        end
+        default: phase <= PHASE_IDLE;
       endcase
     end
   end

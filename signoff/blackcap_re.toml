@@ -102,7 +102,7 @@ reason = "state_q is reset and is only ever given its five named codes"
 
 [[coverage.exclude]]
 module = "snap_mgr"
-text   = ["default: begin"]
+text   = ["default: phase <= PHASE_IDLE;"]
 reason = "phase is reset and is only ever given its seven named codes, so the eighth code never occurs"
 
 # ----------------------------------------------------------------------
