@@ -45,6 +45,13 @@ tables-check:
 model-check:
 	MODEL_BUILD=$(CURDIR)/$(BUILD)/model sh tests/model/run.sh
 
+# The csbf engine of lane_comb never reaches the first coefficient group,
+# by k-induction over any valid header.
+.PHONY: proof
+proof:
+	@mkdir -p $(BUILD)/proof
+	sby -f -d $(BUILD)/proof/comb_premise tests/formal/comb_premise.sby
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
@@ -119,13 +126,13 @@ signoff: gds views
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: xprop xprop-final scan-shift equiv check-floorplan check-columns route-check clock-report check-vt
+own-checks: proof xprop xprop-final scan-shift equiv check-floorplan check-columns route-check clock-report check-vt
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-test: tables-check model-check bench xprop early final xprop-final scan-shift equiv check-floorplan \
+test: tables-check model-check proof bench xprop early final xprop-final scan-shift equiv check-floorplan \
       check-columns route-check clock-report check-vt
 
 clean:
