@@ -14,15 +14,20 @@ Blackcap-RE Integration Notes
 Blackcap-RE is one flat hard macro, ``blackcap_re``, on ASAP7. Its core
 clock ``clk_core`` runs at 1.41 GHz (709 ps) and its fabric clock
 ``clk_fab`` at 400 MHz (2.5 ns). It holds ten SRAMs and, in the layout of
-run R24, 131,627 placed cells. The chip carries two instances of the same
+run R25, 131,627 placed cells. The chip carries two instances of the same
 macro, one for each encoding pipe, and each is placed, clocked, powered and
 tested as this document states. The ports and their behaviour are given in
 the Blackcap-RE Interface Specification, and the views that are handed
 over in the Hand-off Views document, section 1.
 
-The figures below come from run R24, which built the layout of commit
-ff26c2b from a clean clone, ran the project's own checks on it and then
-the whole sign-off run, unless a figure names another run.
+This document describes release 1.0, commit 430c512. Its figures come
+from run R25, which built that commit from a clean clone with ``make
+signoff`` (the layout, the views, the whole sign-off run and the
+project's own checks), unless a figure names another run. The release run
+R26 judged the same build with the release bars of the sign-off command.
+The final DEF of R25 equals that of run R24 (commit ff26c2b) byte for
+byte, so the few figures that R25 did not measure again are taken from
+R24, and their rows say so.
 
 -------------
 2  Placement
@@ -93,7 +98,7 @@ tracks.
 The pins are grouped by edge as the Blackcap-RE Specification, section 5
 states, and the pin placer sets their positions within each stretch for
 every layout. The tables of this section are written by
-``scripts/pin_table.py`` from the abstract of run R24 (``make pins``, which
+``scripts/pin_table.py`` from the abstract of run R25 (``make pins``, which
 ``make views`` runs), and sign-off compares them with those of the
 abstract just built.
 
@@ -109,7 +114,7 @@ abstract just built.
 The insertion delay of ``clk_core`` is the latest arrival at any of its
 29,593 registers and ten SRAM clock pins, with the 5% late derate of the
 constraints, and the skew is that arrival less the earliest. Both are
-measured from the pin on the routed tree of run R24 with its extracted
+measured from the pin on the routed tree of run R25 with its extracted
 wires. The project's clock report (``make clock-report``) times SS only,
 so the TT and FF figures come from the same report run on a copy of the
 R24 database with the corner set to TT and to FF. The figures are listed
@@ -128,7 +133,7 @@ The port budgets of section 7 count from the mean arrival of the clock at
 the block's registers, so the chip balances the clocks of the neighbours
 that launch into the block's ports or capture from them to that mean
 arrival. The
-sign-off run R24 measured it as listed below, with the spread of the
+sign-off run R25 measured it as listed below, with the spread of the
 1,413 port registers of ``clk_core`` around it.
 
 ======  ====================  ====================  ===================
@@ -216,7 +221,7 @@ feeds the block at all of them.
 6.2  Power
 ~~~~~~~~~~
 
-The sign-off run R24 measured the power of one block at TT in the func
+The sign-off run R25 measured the power of one block at TT in the func
 mode, with the activity of the testbench's
 sustained workload of dense 16x16 candidates (2,782 ns). The figures are
 listed below.
@@ -241,7 +246,7 @@ which leaves out glitches.
 ~~~~~~~~~~~~~~~~~~~
 
 The specification limits the static drop to 2% of the supply on each rail,
-counting 1.5 mW for each SRAM. The sign-off run R24 measured it at TT
+counting 1.5 mW for each SRAM. The sign-off run R25 measured it at TT
 with ideal supplies at the 14 straps of each rail. The
 results are listed below.
 
@@ -296,7 +301,7 @@ same section describes, serve a timer that treats the block as one cell.
 7.2  Margins
 ~~~~~~~~~~~~
 
-The worst slack of the sign-off run R24, with its
+The worst slack of the sign-off run R25, with its
 extracted wires and 5% OCV, is listed below for each mode and corner.
 
 ======  ===========  ==========  ===========  ==========
@@ -312,7 +317,7 @@ the snapshot manager's queue), so it is the 355 ps budget of the snapshot
 port that has 24.2 ps left. The worst hold path at FF enters at
 ``snap_data[22]``.
 
-The project's own timing of run R24, with its extracted wires, gives a
+The project's own timing of run R25, with its extracted wires, gives a
 worst setup slack of +15.0 ps at SS in func, on the same path from
 ``snap_first``, and a worst hold slack of +8.5 ps at FF, from lane 2's
 context register file into the snapshot manager's load register. It
@@ -326,7 +331,7 @@ record of R23).
 ---------
 
 The block has full scan in 25 chains of 29,716 flops in all, which are
-listed below for run R24.
+listed below for run R25.
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and never mixes
 clocks.
 
@@ -347,7 +352,7 @@ and in this mode the reset pins drive the resets straight through their
 synchronizers. Both test inputs are held steady through the whole shift and
 are not timed as signals, so the tester must set them before the first
 shift edge and keep them there. Their settling time through the
-``scan_en`` buffer tree (1,460 buffers in 17 levels in run R24) has not
+``scan_en`` buffer tree (1,460 buffers in 17 levels in run R25) has not
 been measured. In the func mode both are held at 0.
 
 ----------------------------------------
@@ -364,12 +369,12 @@ of section 6.3 rest on the SRAM power that the typical views and the
 1.5 mW counted for each SRAM give, and are estimates.
 
 Sign-off's DRC check ran its deck on 100 of the die's 496 windows, as the
-check draws them, in run R24. The other 396 windows were not checked. The
-SRAMs have no layout in the kit, so DRC and LVS take them as their LEF
-pins only.
+check draws them, in runs R25 and R26. The other 396 windows were not
+checked. The SRAMs have no layout in the kit, so DRC and LVS take them as
+their LEF pins only.
 
-The release bars of the sign-off command were not applied in R24; the
-release run is still to come.
+The release run R26 applied the sign-off command's release bars, under
+which nothing may stand open, to the build of R25.
 
 ---------------------------
 10  Sources of the figures
@@ -381,16 +386,16 @@ kind will give them again.
 =================================  =====  =========================================================
 Figures                            Run    Source
 =================================  =====  =========================================================
-pins, supply straps, obstructions  R24    the abstract, through ``make pins``
-insertion delay, skew at SS        R24    ``build/layout/reports/clock_report.rpt``
+pins, supply straps, obstructions  R25    the abstract, through ``make pins``
+insertion delay, skew at SS        R25    ``build/layout/reports/clock_report.rpt``
 insertion delay, skew at TT, FF    R24    the same report with ``CORNER`` set to TT and FF
-own setup and hold slack           R24    ``route_paths.rpt``, ``route_hold.rpt`` in
+own setup and hold slack           R25    ``route_paths.rpt``, ``route_hold.rpt`` in
                                           ``build/layout/reports``
-scan chains                        R24    ``build/layout/reports/scan_chains.rpt``
-mean arrival, port registers       R24    ``build/signoff/full/report.json``, figures
+scan chains                        R25    ``build/layout/reports/scan_chains.rpt``
+mean arrival, port registers       R25    ``build/signoff/full/report.json``, figures
                                           ``clock_arrival_*`` and the clocks check
-power                              R24    the same, ``power_mw`` and the power figures
-IR drop                            R24    the same, ``ir_drop_pct`` and the ir check
-slack by mode and corner           R24    the same, ``setup_slack_*``, ``hold_slack_*``
-DRC windows                        R24    the same, the drc check's notes
+power                              R25    the same, ``power_mw`` and the power figures
+IR drop                            R25    the same, ``ir_drop_pct`` and the ir check
+slack by mode and corner           R25    the same, ``setup_slack_*``, ``hold_slack_*``
+DRC windows                        R25    the same, the drc check's notes
 =================================  =====  =========================================================

@@ -63,6 +63,10 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R24  | ff26c2b    | sign-off  | +24.2| 0    | +6.5 | 3,654 tr | 0    | 21128  | r10_closure.rst               |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R25  | 430c512    | sign-off  | +24.2| 0    | +6.5 | 3,654 tr | 0    | 21128  | r11_release.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R26  | 430c512    | release   | +24.2| 0    | +6.5 | 3,654 tr | 0    | 21128  | r11_release.rst               |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in
@@ -71,7 +75,7 @@ demand exceeds the detailed router's capacity, from the congestion estimate
 run after placement. R10's setup miss lies entirely on the scan ports'
 func-mode budgets, since changed; its hold figure is at FF before repair.
 From R12 on, slack and hold are on routed layouts: the sign-off
-command's extraction for R17, R20, R21, R23 and R24, the project's own for R19 and R22. R17's hold
+command's extraction for R17, R20, R21 and R23 to R26, the project's own for R19 and R22. R17's hold
 figure is the reset pins' removal in the shift mode (func hold at FF is
 +5.1 ps). The project's own figures for R12 to R15 and R18 were timed
 without the extracted wires, which reach the timer only through a SPEF
@@ -102,3 +106,6 @@ in the template unit, called for by the surviving mutant 101 of R20,
 leaves the synthesized netlist byte for byte the same (R21). The changes
 of R22 answer a review of the landed work and the timing report of R19, as
 its record says, and give 116,418 cells at 62.81% in the same outline.
+Release 1.0 (commit 430c512) writes the snapshot manager's unused phase arm
+on one line, so that its coverage exclusion matches it alone, and leaves
+the synthesized netlist byte for byte the same (R25).

@@ -17,32 +17,50 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout of blackcap_re](doc/layout_routed.png)
 
-The routed layout of run R24, drawn from its final DEF by `make
-doc-image`: the level SRAMs in three mirrored columns on the west edge,
-the snapshot pair at the two north corners of the lanes, and the four
-lanes' context columns in the middle under the channel between them. The
-block is routed on M2 to M7 with no router violation.
+The routed layout of release 1.0, drawn from the final DEF of run R24 by
+`make doc-image` (R25's final DEF is the same byte for byte): the level
+SRAMs in three mirrored columns on the west edge, the snapshot pair at the
+two north corners of the lanes, and the four lanes' context columns in the
+middle under the channel between them. The block is routed on M2 to M7
+with no router violation.
 
-Run R24 built commit ff26c2b from a clean clone to GDS and the hand-off
-views, ran the project's own checks, which all passed, and then the whole
-sign-off run with `--record`, which ended in **SIGNOFF PASS**
-(29 checks passed; frozen, antenna, levels and faults not applicable, and record not compared, since this run wrote it). `signoff/pending` is empty. The locked limits hold the
-frozen outline as a goal on `die_area_um2`, which the goals check judged
-with the throughput goal. The run record is "R24  Whole sign-off run of
-the closure layout" in runs/, and the figures that sign-off records are in
-`runs/signoff.csv`. The release run (`--release`) has not been made.
+**Release 1.0 is commit 430c512.** Its figures come from two runs of a
+clean clone of that commit. Run R25 was `make signoff`: the flow to GDS,
+the hand-off views, the whole sign-off run, which ended in **SIGNOFF
+PASS** (30 checks passed, the record check among them; frozen, antenna,
+levels and faults not applicable), and the project's own checks, which
+all passed. Run R26 was `signoff run signoff/blackcap_re.toml --release`
+on the same build, which also ended in **SIGNOFF PASS** with nothing
+open (the report's release field true, no check unrun).
+`signoff/pending` is empty. The run records are "R25" and "R26" in runs/, and the figures that sign-off
+records are in `runs/signoff.csv`. The final DEF of R25 equals that of
+R24 (commit ff26c2b), the last layout change, byte for byte.
 
-R24's layout follows a review of the landed work: the INIT read words
-padded so that no read gives x, the unreachable store-drain phase of the
-snapshot manager removed, an assertion in each SRAM wrapper that no word
-is read after a core reset before it is written again, checks on the
-premises of surviving mutants 9 and 19, the writer's scan shape terms
-registered a stage earlier, input hold delay on the ports' own nets, and
-a hold ECO that takes out the delay that the estimates before routing
-asked for in excess and repairs the scan enable tree's slew (run records
-"R22", "R23" and "R24").
+### Hand-off views
 
-The figures below come from R24, sign-off and own checks, unless a row
+`make views` builds the views from the routed database into build/views/,
+and `make signoff` builds them, from a clean checkout, before the sign-off
+run. The text views are committed in [views/](views/README.rst) and
+doc/pins.rst, and sign-off's rebuilt check compares them with those just
+built (9 of 9 pass in R25 and R26). `make views-commit` copies them there
+after a new layout. The integration notes are in
+[doc/integration.rst](doc/integration.rst).
+
+| View | File in build/views/ | Committed |
+|---|---|---|
+| GDS, merged and filled | blackcap_re.gds | no |
+| LEF abstract | blackcap_re.lef | views/ |
+| Liberty at SS, TT, FF | blackcap_re_ss.lib, _tt.lib, _ff.lib | views/ |
+| Netlist, without and with supply pins | blackcap_re.v, blackcap_re_pg.v | no |
+| SPEF at SS and FF | blackcap_re_ss.spef, _ff.spef | no |
+| SDC of func and shift | blackcap_re_func.sdc, _shift.sdc | views/ |
+| Scan chain table | blackcap_re_scan.txt | views/ |
+| Column placement script and displacement | columns.tcl, blackcap_re_displacement.rpt, blackcap_re_columns.txt | the summary, views/ |
+| Pin table of the integration notes | pins.rst | doc/pins.rst |
+
+### Targets
+
+The figures below come from R25, sign-off and own checks, unless a row
 names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the specification's uncertainty, and hold at the fast corner
 (FF), on extracted parasitics.
@@ -64,7 +82,7 @@ names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 | Cell count | first estimate about 84,000 placed; the plan now takes the frozen RTL's count | 116,418 synthesized, 131,627 placed | as planned (specification, section 7) |
 | Testbench | passes | 9 of 9 runs pass | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with three listed exclusions | met |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught; survivors 14 and 101 | met |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 caught; survivors 14 and 101, whose premises are checked (`make proof`, an assertion) | met |
 | Scan | every chain shifts | 25 chains of 29,716 flops shift (`make scan-shift`) | met |
 | Equivalence | final netlist equals RTL | proved with scan held off (`make equiv`); equiv and rtl checks pass | met |
 | Netlist after reset, four states | no unknown control output | none unknown in 600 cycles on the synthesized and on the final netlist (`make xprop xprop-final`) | met |
@@ -72,37 +90,35 @@ names another run. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 | Slew and capacitance | Liberty's and the SDC's limits | electrical check passes | met |
 | DRC, LVS | no class of error beyond a stock block's | pass, DRC on 100 of the die's 496 windows | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan table, columns | built by `make views`; the committed text views equal the built ones (rebuilt, 9 of 9) | met |
+| Release bars | nothing open | `--release` run R26: SIGNOFF PASS, 30 passed, nothing pending | met |
 
-What is closed: the specification with the planned size of the frozen
-RTL, the reference model, the RTL at full size with `LANES = 4`, the
-self-checking testbench with full coverage, the constraints of both modes,
-synthesis, the floorplan, scan stitching, the clock tree within its
-insertion and skew limits, routing on M1 to M7 with no router violation,
-the hold ECO, fill, GDS, the whole sign-off run (R24), the hand-off views
-and the integration notes ([doc/integration.rst](doc/integration.rst)).
-What is open: the release run; DRC runs on 100 of the die's 496 windows,
-as the sign-off check draws them; surviving mutant 14 is taken as
-equivalent by reading (the index below the first coded group, whose flag
-is inferred), without a proof or an assertion yet.
+### Closed and open
 
-## Hand-off views
+Closed: the specification with the planned size of the frozen RTL, the
+reference model, the RTL at full size with `LANES = 4`, the
+self-checking testbench with full coverage, the constraints of both
+modes, synthesis, the floorplan, scan stitching, the clock tree within
+its insertion and skew limits, routing on M1 to M7 with no router
+violation, the hold ECO, fill, GDS, the whole sign-off run, the release
+run, the hand-off views and the integration notes.
 
-`make views` builds the views from the routed database into build/views/,
-and `make signoff` builds them before the sign-off run. The text views are
-committed in [views/](views/README.rst) and doc/pins.rst, and `make
-views-commit` copies them there after a new layout.
+Open, with what stands in for each:
 
-| View | File in build/views/ | Committed |
-|---|---|---|
-| GDS, merged and filled | blackcap_re.gds | no |
-| LEF abstract | blackcap_re.lef | views/ |
-| Liberty at SS, TT, FF | blackcap_re_ss.lib, _tt.lib, _ff.lib | views/ |
-| Netlist, without and with supply pins | blackcap_re.v, blackcap_re_pg.v | no |
-| SPEF at SS and FF | blackcap_re_ss.spef, _ff.spef | no |
-| SDC of func and shift | blackcap_re_func.sdc, _shift.sdc | views/ |
-| Scan chain table | blackcap_re_scan.txt | views/ |
-| Column placement script and displacement | columns.tcl, blackcap_re_displacement.rpt, blackcap_re_columns.txt | the summary, views/ |
-| Pin table of the integration notes | pins.rst | doc/pins.rst |
+- DRC runs on 100 of the die's 496 windows, as the sign-off check draws
+  them. The other windows are not checked.
+- The SRAM views are typical only. Timing through the SRAMs, the Liberty
+  arcs through them, their clock pins' loads, the power and the IR drop
+  rest on them and are estimates.
+- Hold at FF has +6.5 ps of margin. The flow's timer reads the input
+  ports' hold up to about 10 ps worse than sign-off, so the hold ECO keeps
+  25 ps there. The cause of that difference is not fixed.
+- Surviving mutants 14 and 101 are equivalent under premises that are
+  checked but not proved end to end. Mutant 14's premise, that the csbf
+  engine never reaches coefficient group 0, is proved for `lane_comb`
+  alone (`make proof`) under header assumptions that `cb_writer` meets by
+  construction; that the context and cost units read a bin index only
+  with its enable is taken from the RTL by reading. Mutant 101's premise
+  is an assertion in the template unit, checked in every bench run.
 
 ## RTL freeze
 
@@ -123,7 +139,9 @@ called for the changes of R22 (the INIT read padding, the removal of the
 unreachable store-drain phase, the assertions on SRAM reads after a core
 reset and on the premises of mutants 9 and 19), and the timing report of
 R19 for the writer's shape registers: 116,418 synthesized cells, 62.81%
-in the frozen outline (R22).
+in the frozen outline (R22). Release 1.0 writes the snapshot manager's unused phase
+arm on one line, so that its coverage exclusion matches that arm alone;
+the synthesized netlist is byte for byte the same (R25).
 
 ## Layout of the repository
 
@@ -133,7 +151,7 @@ in the frozen outline (R22).
 | sim/ | simulation models of the two SRAM macros |
 | model/ | untimed reference model and the generator of the constant tables |
 | tb/ | self-checking top-level testbench |
-| tests/ | model checks, unit benches and hand-worked cases |
+| tests/ | model checks, unit benches, hand-worked cases and the formal proof |
 | constraints/ | SDC for the modes func and shift |
 | flow/ | layout scripts and settings by stage |
 | scripts/ | checks of the layout, the clock, the scan chains and the netlist, and the view writers |
@@ -150,6 +168,7 @@ command `signoff`, which is the project's sign-off.
 
     make test        # what CI runs: bench, coverage, mutants, the flow to
                      # the routed layout and the project's own checks
+    make proof       # k-induction proof of the csbf engine's group range
     make synth       # synthesis into build/synth
     make place       # layout through placement into build/layout
     make final       # layout through routing, the hold ECO and fill
