@@ -84,6 +84,7 @@ count: $(BUILD)/count/units.txt
 # ----------------------------------------------------------------------
 
 -include flow/layout.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------
 # Pin table of the integration notes

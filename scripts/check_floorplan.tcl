@@ -252,13 +252,42 @@ proc next_scan_flop {net} {
     return ""
 }
 
+# A pin is tied when a tie cell drives its net.
+proc tied {inst pin} {
+    set net [pin_net $inst $pin]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Each chain runs from scan_in[k] to scan_out[k] in one clock domain and
 # ends on no first synchronizer stage; together they hold every scan flop.
+# Spare flops (SPARE_PREFIX) stay off the chains with their clock, data
+# and scan pins tied, so that the prefix hides no working flop.
 proc chain_report {} {
+    set prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
     set flops 0
+    set spares {}
+    set loose {}
     foreach inst [[block] getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {$prefix eq "" || ![string match $prefix* [$inst getName]]} {
             incr flops
+            continue
+        }
+        lappend spares $inst
+        foreach pin {CLK D SE SI} {
+            if {![tied $inst $pin]} {
+                lappend loose [$inst getName]/$pin
+            }
         }
     }
 
@@ -288,6 +317,9 @@ proc chain_report {} {
                 lappend problems "chain $chain breaks after [expr {$last eq "" ? "its port" : [$last getName]}]"
                 break
             }
+            if {$next in $spares} {
+                lappend problems "chain $chain holds the spare flop [$next getName]"
+            }
             lappend domains [domain_of $next]
             set last $next
             set net [pin_net $next QN]
@@ -305,12 +337,16 @@ proc chain_report {} {
     if {$seen != $flops} {
         lappend problems "chains hold $seen of $flops scan flops"
     }
-    return [list [llength $expected] $seen $problems]
+    if {[llength $loose] > 0} {
+        lappend problems "[llength $loose] pins of spare flops are not tied, such as [lindex $loose 0]"
+    }
+    return [list [llength $expected] $seen [llength $spares] $problems]
 }
 
 if {$::env(SCAN_STITCHED)} {
-    lassign [chain_report] chains seen problems
-    check chains [expr {[llength $problems] == 0}] "$chains chains, $seen flops"
+    lassign [chain_report] chains seen spares problems
+    check chains [expr {[llength $problems] == 0}] \
+        "$chains chains, $seen flops[expr {$spares > 0 ? ", $spares spare flops left out" : ""}]"
     foreach line [lrange $problems 0 19] {
         puts "     $line"
     }

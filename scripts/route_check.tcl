@@ -40,8 +40,27 @@ proc listed {key} {
 # AHB burst and protection) among unconstrained endpoints. They start no
 # path, so they are counted apart; anything else listed fails.
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops}
+# Spare flops have their clock tied low by design, so their pins are
+# unclocked; a pin counts as a spare's only if a tie cell drives it.
+proc spare_tied {name} {
+    if {![info exists ::env(SPARE_PREFIX)] || ![string match $::env(SPARE_PREFIX)* $name]} {
+        return 0
+    }
+    set iterm [[block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set problems {}
 set unused 0
+set spares 0
 foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning:*" $name]} {
@@ -53,13 +72,17 @@ foreach line [split $text \n] {
         incr unused
         continue
     }
+    if {[spare_tied $name]} {
+        incr spares
+        continue
+    }
     lappend problems $name
 }
 set file [open $reports/route_unconstrained.rpt w]
 puts $file [string trim $text]
 close $file
 check constrained [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] == 0 ? "every endpoint constrained, every register clocked ($unused unused inputs)" \
+    [expr {[llength $problems] == 0 ? "every endpoint constrained, every register clocked ($unused unused inputs[expr {$spares > 0 ? ", $spares tied spare pins" : ""}])" \
                                     : "[llength $problems] problems, such as [lindex $problems 0]"}]
 
 # ----------------------------------------------------------------------

@@ -245,8 +245,8 @@ class Tracer:
         return flops, inversions % 2, clocks
 
 
-def trace_chains(netlist, outputs, count):
-    tracer = Tracer(netlist, outputs)
+def trace_chains(netlist, outputs, count, tracer=None):
+    tracer = tracer or Tracer(netlist, outputs)
     chains = {}
     problems = {}
     for index in range(count):
@@ -260,6 +260,51 @@ def trace_chains(netlist, outputs, count):
         chains[index] = {"clock": clocks[0] if clocks else "", "length": len(flops),
                          "inverting": inverting, "flops": flops}
     return chains, problems
+
+
+# ----------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------
+
+# Spare flops carry SPARE_PREFIX and stay off the chains. Each must have
+# its clock, data and scan pins on a tie cell, so that the prefix cannot
+# hide a working flop that lost its place in a chain.
+TIED_PINS = ("CLK", "D", "SE", "SI")
+
+
+def scan_flops(netlist, prefix):
+    flops = set()
+    spares = set()
+    for inst, cell in netlist.cells.items():
+        if cell.startswith("SDF"):
+            if prefix and plain(inst).startswith(prefix):
+                spares.add(inst)
+            else:
+                flops.add(inst)
+    return flops, spares
+
+
+def chain_problems(tracer, flops, spares, chained, complete=True):
+    problems = []
+    if len(chained) != len(set(chained)):
+        problems.append("%d flops sit in more than one chain" % (len(chained) - len(set(chained))))
+    if complete and flops - set(chained):
+        problems.append("%d scan flops are in no chain" % len(flops - set(chained)))
+    if spares & set(chained):
+        problems.append("%d spare flops sit in a chain" % len(spares & set(chained)))
+    loose = []
+    for inst in sorted(spares):
+        for pin in TIED_PINS:
+            try:
+                driver, _ = tracer.driver(tracer.pin_net(inst, pin))
+                cell = tracer.netlist.cells[driver]
+            except LookupError:
+                cell = ""
+            if not cell.startswith("TIE"):
+                loose.append("%s/%s" % (plain(inst), pin))
+    if loose:
+        problems.append("%d pins of spare flops are not tied, such as %s" % (len(loose), loose[0]))
+    return problems
 
 
 # ----------------------------------------------------------------------
@@ -383,20 +428,18 @@ def main():
         print("FAIL %s has no scan_in port" % netlist_path)
         return 1
     outputs = {cell: dict(pins) for cell, pins in vt_shims.cell_ports(cells).items()}
-    chains, problems = trace_chains(netlist, outputs, count)
+    tracer = Tracer(netlist, outputs)
+    chains, problems = trace_chains(netlist, outputs, count, tracer)
     if report is not None:
         compare_report(report, chains, problems, count)
 
-    scan_flops = {inst for inst, cell in netlist.cells.items() if cell.startswith("SDF")}
+    flops, spares = scan_flops(netlist, os.environ.get("SPARE_PREFIX", ""))
     chained = [inst for chain in chains.values() for inst in chain["flops"]]
-    general = []
-    if len(chained) != len(set(chained)):
-        general.append("%d flops sit in more than one chain" % (len(chained) - len(set(chained))))
-    if len(chains) == count and set(chained) != scan_flops:
-        general.append("%d scan flops are in no chain" % len(scan_flops - set(chained)))
+    general = chain_problems(tracer, flops, spares, chained, len(chains) == count)
     traced = time.time()
-    print("scan: traced %d chains, %d of %d scan flops, in %.0f s"
-          % (len(chains), len(set(chained)), len(scan_flops), traced - started))
+    print("scan: traced %d chains, %d of %d scan flops, in %.0f s%s"
+          % (len(chains), len(set(chained)), len(flops), traced - started,
+             ", %d spare flops left out" % len(spares) if spares else ""))
 
     # Chain table, from the report where one is given
     expected = report if report is not None else chains
@@ -456,8 +499,9 @@ def main():
     for problem in general:
         print("FAIL %s" % problem)
 
-    summary = "%d chains, %d flops, %s shifts, trace %.0f s, simulation %.0f s" % (
-        count, len(set(chained)), shifts if shifts is not None else "no", traced - started, finished - traced)
+    summary = "%d chains, %d flops, %s%s shifts, trace %.0f s, simulation %.0f s" % (
+        count, len(set(chained)), "%d spare flops left out, " % len(spares) if spares else "",
+        shifts if shifts is not None else "no", traced - started, finished - traced)
     if failed or general:
         print("FAIL scan shift on %s: %d of %d chains failed%s (%s; log %s)"
               % (netlist_path, failed, count, "; " + "; ".join(general) if general else "", summary, log))

@@ -52,16 +52,15 @@ def main():
     if count == 0 or outs != count:
         print("FAIL %s has %d scan_in and %d scan_out ports" % (args.netlist, count, outs))
         return 1
-    chains, problems = scan_shift.trace_chains(netlist, outputs, count)
+    tracer = scan_shift.Tracer(netlist, outputs)
+    chains, problems = scan_shift.trace_chains(netlist, outputs, count, tracer)
     if report is not None:
         scan_shift.compare_report(report, chains, problems, count)
 
-    scan_flops = {inst for inst, cell in netlist.cells.items() if cell.startswith("SDF")}
+    flops, spares = scan_shift.scan_flops(netlist, os.environ.get("SPARE_PREFIX", ""))
     chained = [inst for chain in chains.values() for inst in chain["flops"]]
-    if len(chained) != len(set(chained)):
-        problems.setdefault("all", []).append("%d flops sit in more than one chain" % (len(chained) - len(set(chained))))
-    if set(chained) != scan_flops:
-        problems.setdefault("all", []).append("%d scan flops are in no chain" % len(scan_flops - set(chained)))
+    for problem in scan_shift.chain_problems(tracer, flops, spares, chained):
+        problems.setdefault("all", []).append(problem)
     for index in range(count):
         if index in chains and chains[index]["length"] == 0:
             problems.setdefault(index, []).append("chain holds no flop")
@@ -86,9 +85,13 @@ def main():
         f.write("# of what entered scan_in. First is the flop next to scan_in, last the one next to scan_out.\n")
         f.write("# %d chains, %d flops: %s\n" % (count, len(chained), ", ".join(
             "%d on %s" % (sum(int(row[4]) for row in rows if row[1] == clock), clock) for clock in clocks)))
+        if spares:
+            f.write("# %d spare flops (%s*) are on no chain, with clock, data and scan pins tied.\n"
+                    % (len(spares), os.environ["SPARE_PREFIX"]))
         for row in [header] + rows:
             f.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[-1] + "\n")
-    print("PASS scan table %s: %d chains, %d flops" % (args.out, count, len(chained)))
+    print("PASS scan table %s: %d chains, %d flops%s"
+          % (args.out, count, len(chained), ", %d spare flops left out" % len(spares) if spares else ""))
     return 0
 
 

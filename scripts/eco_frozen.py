@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# eco_frozen.py   Frozen table of the ECO from two layouts
+# ----------------------------------------------------------------------
+"""Write the [frozen] table of the ECO's sign-off configuration.
+
+The cells of release 1.0's final DEF and of the ECO's are compared by
+name. The except list holds what the frozen check counts as a change:
+every start cell that the ECO removed, resized or moved, and every flop
+that it added to the clock tree, each with its reason. Fillers are not
+counted, and added gates change neither the placement nor the tree.
+Spare flops are listed by their prefix.
+"""
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"eco_frozen: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_components(path):
+    components = {}
+    inside = False
+    entry = ''
+    pattern = re.compile(r'-\s+(\S+)\s+(\S+)(?:.*?\+\s+(PLACED|FIXED|COVER|UNPLACED)(?:\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?)?')
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                if line.startswith('COMPONENTS'):
+                    inside = True
+                continue
+            if line.startswith('END COMPONENTS'):
+                break
+            entry += line
+            if not line.rstrip().endswith(';'):
+                continue
+            match = pattern.search(entry)
+            entry = ''
+            if not match:
+                fail(f"unread component line in {path}")
+            name, master, status, x, y, orient = match.groups()
+            components[name.replace('\\', '')] = (master, x, y, orient)
+    if not components:
+        fail(f"no components in {path}")
+    return components
+
+
+def read_reasons(paths):
+    reasons = {}
+    for path in paths:
+        for line in open(path):
+            line = line.strip()
+            if not line:
+                continue
+            match = re.match(r'^(\{[^}]*\}|\S+)\s+(\S+)\s+(?:\{(.*)\}|"(.*)"|(.*))$', line)
+            if not match:
+                fail(f"unread line in {path}: {line}")
+            name = match.group(1).strip('{}').replace('\\', '')
+            reasons[name] = match.group(3) or match.group(4) or match.group(5)
+    return reasons
+
+
+def quoted(text):
+    return '"' + text.replace('\\', '\\\\').replace('"', '\\"') + '"'
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('start')
+    parser.add_argument('final')
+    parser.add_argument('--reasons', nargs='+', required=True)
+    parser.add_argument('--prefix', nargs='+', required=True, help='PREFIX=REASON')
+    parser.add_argument('--registers', required=True, help='cone list of the ECO, for the new registers')
+    parser.add_argument('--keep', nargs='+', required=True)
+    parser.add_argument('--out', required=True)
+    args = parser.parse_args()
+
+    before = read_components(args.start)
+    after = read_components(args.final)
+    reasons = read_reasons(args.reasons)
+    prefixes = dict(item.split('=', 1) for item in args.prefix)
+
+    new_registers = set()
+    for line in open(args.registers):
+        words = line.split()
+        if words and words[0] == 'register' and words[1] == 'added':
+            new_registers.add(words[2].strip('{}'))
+
+    rows = []
+    prefix_counts = {prefix: 0 for prefix in prefixes}
+    counts = {'added': 0, 'removed': 0, 'resized': 0, 'moved': 0}
+    for name in sorted(set(before) | set(after)):
+        master = (after.get(name) or before.get(name))[0]
+        if master.startswith('FILLER'):
+            continue
+        if name in before and name in after:
+            if before[name][0] != after[name][0]:
+                change = 'resized'
+            elif before[name][1:] != after[name][1:]:
+                change = 'moved'
+            else:
+                continue
+        else:
+            change = 'added' if name in after else 'removed'
+        counts[change] += 1
+        if change == 'added' and not master.startswith(('SDF', 'DFF')):
+            continue
+        prefix = next((p for p in prefixes if name.startswith(p)), None)
+        if change == 'added' and prefix is not None:
+            prefix_counts[prefix] += 1
+            continue
+        if change == 'added' and name in new_registers:
+            reason = 'new register of revision 1.1, on a clock leaf beside its logic'
+        elif name in reasons:
+            reason = reasons[name]
+        elif change == 'added':
+            reason = 'buffer added by repair'
+        else:
+            fail(f"{name} {change} without a recorded reason")
+        rows.append((name, f"{change}: {reason}"))
+
+    with open(args.out, 'w') as out:
+        out.write('# ' + '-' * 70 + '\n')
+        out.write('# blackcap_re_eco_frozen.toml   Frozen table of the release 1.1 ECO\n')
+        out.write('# ' + '-' * 70 + '\n')
+        out.write(f"# Generated by scripts/eco_frozen.py (make eco-frozen) from {args.start}\n")
+        out.write(f"# and {args.final}: {counts['added']} cells added, {counts['removed']} removed,\n")
+        out.write(f"# {counts['resized']} resized, {counts['moved']} moved, fill left out.\n\n")
+        out.write('[frozen]\n')
+        out.write(f"start  = {quoted(args.start)}\n")
+        out.write('keep   = [' + ', '.join(quoted(item) for item in args.keep) + ']\n')
+        out.write('reason = "the revision 1.1 ECO adds the counters\' cones, registers, repair and delay cells, '
+                  'spares and fill, and removes the dead gates of the replaced cones and the fillers under new cells"\n')
+        out.write('except = [\n')
+        for prefix, reason in prefixes.items():
+            if prefix_counts[prefix] == 0:
+                continue
+            out.write(f"    {quoted(prefix + '*') + ',':41s} # added: {reason} ({prefix_counts[prefix]} flops)\n")
+        for name, reason in rows:
+            out.write(f"    {quoted(name) + ',':41s} # {reason}\n")
+        out.write(']\n')
+    print(f"eco_frozen: {counts} -> {args.out}")
+
+
+if __name__ == '__main__':
+    main()
