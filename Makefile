@@ -134,7 +134,7 @@ own-checks: proof xprop xprop-final scan-shift equiv check-floorplan check-colum
 # ----------------------------------------------------------------------
 
 test: tables-check model-check proof bench xprop early final xprop-final scan-shift equiv check-floorplan \
-      check-columns route-check clock-report check-vt
+      check-columns route-check clock-report check-vt eco-test
 
 clean:
 	rm -rf $(BUILD)/*

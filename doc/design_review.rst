@@ -7,6 +7,10 @@
 Blackcap-RE Design Review
 =============================
 
+---------------
+1  Release 1.0
+---------------
+
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who reported only faults that they could
 show with a failing case. A second review of the fixed plan found six more
@@ -330,3 +334,84 @@ the acknowledge, and a lane takes 288 cycles for each dense 16x16
 candidate, which is 72 cycles a candidate with four lanes (Blackcap-RE
 Specification, section 3.5). The testbench run ``workload`` measures 72,
 so the goal is met with no margin.
+
+---------------------
+2  Release 1.1 ECO
+---------------------
+
+Release 1.1 adds two performance counters and spare cells as a functional
+ECO on the routed database of release 1.0 (Blackcap-RE Specification,
+section 9). Its plan was reviewed in the same way, against the
+requirements, the RTL of the register bank and the rules of the sign-off
+command for frozen layouts and ECOs. In this section the ECO is that of
+release 1.1, not the hold ECO stage of the release 1.0 flow.
+
+The findings are listed below in the same form as those of section 1.
+
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| ID     | Failing case                    | Severity | Fix                          | Covered by                   |
++========+=================================+==========+==============================+==============================+
+| E-1    | Sweeping the old read path,     | high     | The ECO script writes the    | the frozen check of the      |
+|        | taking out fill for new cells   |          | except list from the         | ECO's sign-off               |
+|        | and resizing cells in timing    |          | difference of the two        | configuration, which passes, |
+|        | repair all move or remove cells |          | databases: every new cell,   | and fails on a copy that     |
+|        | of the release 1.0 database.    |          | and every removed, resized   | moves one unlisted cell of   |
+|        | The placement item of the       |          | or moved cell of release     | release 1.0. Run             |
+|        | frozen check counts each of     |          | 1.0, with its reason. Timing | R28 (passes); the copy is    |
+|        |                                 |          |                              | not run yet.                 |
+|        | them, so an except list that    |          | repair adds buffers in       |                              |
+|        | names only the new cells fails. |          | preference to moving cells   |                              |
+|        |                                 |          | of release 1.0.              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| E-2    | With rtl/ revised in place, the | high     | The RTL, testbench, model,   | ``make signoff`` from a      |
+|        | flow lays out the new RTL from  |          | scripts and sign-off         | clean checkout, which still  |
+|        | scratch, CI judges a fresh      |          | configuration of release 1.0 | rebuilds release 1.0         |
+|        | layout rather than the ECO, and |          | stay as they are. The        | unchanged, and the ECO's     |
+|        | the start database must be      |          | changes are patches in eco/  | make target, which rebuilds  |
+|        | rebuilt from the history, which |          | that make applies to a copy. | release 1.1. Runs            |
+|        | a shallow clone lacks.          |          | The ECO is a script on the   | R28 (ECO from release 1.0's  |
+|        |                                 |          |                              | database); make signoff from |
+|        |                                 |          |                              | a clean checkout not run yet.|
+|        |                                 |          | routed database of the       |                              |
+|        |                                 |          | unchanged flow, with a       |                              |
+|        |                                 |          | sign-off configuration of    |                              |
+|        |                                 |          | its own that has the same    |                              |
+|        |                                 |          | limits, a frozen table and   |                              |
+|        |                                 |          | its own goals.               |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| E-3    | The new offsets change which    | high     | The netlist of release 1.0   | the testbench, which reads   |
+|        | addresses are mapped, so the    |          | is compared with the         | both counters with OKAY      |
+|        | error response of ``reg_bank``  |          | synthesis of the patched     | responses, and equivalence   |
+|        | changes too. An ECO that copies |          | copy register by register,   | of the final netlist with    |
+|        | only the cones of the counters  |          | and every cone whose next    | the synthesis of the patched |
+|        | and of the read data leaves     |          | state differs is copied. The | copy. R28 (make eco-equiv).  |
+|        | 0x010 and 0x014 answering       |          | ECO's report lists them.     |                              |
+|        | ERROR, and equivalence fails at |          |                              |                              |
+|        | ``resp_error``.                 |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| E-4    | A spare scan flop with tied     | medium   | Spares carry the prefix      | the scan checks, which pass  |
+|        | inputs is a scan flop on no     |          | ``spare_``. The scan checks  | with the spares in and fail  |
+|        | chain, so the rule of the       |          | and the chain table leave    | on a flop that is not a      |
+|        | floorplan check that every scan |          | them out by that prefix and  | spare taken off its chain.   |
+|        | flop is on a chain fails, and   |          | report their count           | R28, and copies of the spare |
+|        |                                 |          |                              | layout (run R27).            |
+|        | so does the scan chain table.   |          | (Blackcap-RE Specification,  |                              |
+|        |                                 |          | section 9.3).                |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| E-5    | ``lvl_valid`` and ``res_ready`` | medium   | Each event is registered in  | the sign-off run of the ECO, |
+|        | reach their registers within    |          | one flop beside the existing | with setup and hold at the   |
+|        | the cycle, after 320 ps and 285 |          | registers of its port, and   | ports no worse than release  |
+|        | ps of external delay, and the   |          | ``reg_bank`` counts the      | 1.0's (+24.2 ps, +6.5 ps).   |
+|        | worst setup and hold paths of   |          | registered pulse one cycle   | Not run yet; own timing of   |
+|        |                                 |          |                              | R28 gives +0.8 ps and +8.5 ps|
+|        | release 1.0 (run R26) already   |          | later (Blackcap-RE           |                              |
+|        | start at input ports. A counter |          | Specification, section 9.1). |                              |
+|        | gate on those nets beside       |          |                              |                              |
+|        | ``reg_bank``, up to 150 um      |          |                              |                              |
+|        | away, adds load and wire inside |          |                              |                              |
+|        | that cycle.                     |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+
+The review also noted that the number of spare cells must be set from the
+placed utilization of the routed database of release 1.0, not from the
+62.81% at floorplan.

@@ -7,6 +7,8 @@
 Blackcap-RE Interface Specification
 =======================================
 
+:Revision: 1.1
+
 ---------
 1  Ports
 ---------
@@ -357,24 +359,30 @@ response, and is zero in every other cycle outside the fabric reset,
 including wait states, writes, IDLE and BUSY transfers and ERROR
 responses.
 
-+-------------+-----------+-----------+-------------+----------------------------------------+
-| Offset      | Name      | Access    | Reset       | Fields                                 |
-+=============+===========+===========+=============+========================================+
-| 0x000       | ID        | RO        | 0x42435245  | block identifier                       |
-+-------------+-----------+-----------+-------------+----------------------------------------+
-| 0x004       | CTRL      | RW        | 0           | [0] ``init_valid``                     |
-+-------------+-----------+-----------+-------------+----------------------------------------+
-| 0x008       | STATUS    | RO, W1C   | 0           | [0] ``lvl_framing_error`` (W1C), [1]   |
-|             |           |           |             | ``snap_framing_error`` (W1C), [2]      |
-|             |           |           |             | ``init_in_use``, [3]                   |
-|             |           |           |             | ``committed_valid``, [7:4]             |
-|             |           |           |             | ``generation``                         |
-+-------------+-----------+-----------+-------------+----------------------------------------+
-| 0x00C       | CORE_RST  | W1C       | 1           | [0] ``core_reset_seen``                |
-+-------------+-----------+-----------+-------------+----------------------------------------+
-| 0x100 + 4k, | INIT      | RW        | 0           | contexts 4k to 4k + 3, one a byte, 7   |
-| k = 0 to 36 |           |           |             | bits at [8j + 6 : 8j]                  |
-+-------------+-----------+-----------+-------------+----------------------------------------+
++-------------+------------------+-----------+-------------+----------------------------------------+
+| Offset      | Name             | Access    | Reset       | Fields                                 |
++=============+==================+===========+=============+========================================+
+| 0x000       | ID               | RO        | 0x42435245  | block identifier                       |
++-------------+------------------+-----------+-------------+----------------------------------------+
+| 0x004       | CTRL             | RW        | 0           | [0] ``init_valid``                     |
++-------------+------------------+-----------+-------------+----------------------------------------+
+| 0x008       | STATUS           | RO, W1C   | 0           | [0] ``lvl_framing_error`` (W1C), [1]   |
+|             |                  |           |             | ``snap_framing_error`` (W1C), [2]      |
+|             |                  |           |             | ``init_in_use``, [3]                   |
+|             |                  |           |             | ``committed_valid``, [7:4]             |
+|             |                  |           |             | ``generation``                         |
++-------------+------------------+-----------+-------------+----------------------------------------+
+| 0x00C       | CORE_RST         | W1C       | 1           | [0] ``core_reset_seen``                |
++-------------+------------------+-----------+-------------+----------------------------------------+
+| 0x010       | PERF_RESULTS     | RO, WC    | 0           | [31:0] results taken at the result     |
+|             |                  |           |             | port (revision 1.1)                    |
++-------------+------------------+-----------+-------------+----------------------------------------+
+| 0x014       | PERF_LVL_STALL   | RO, WC    | 0           | [31:0] cycles in which the level       |
+|             |                  |           |             | stream stalls (revision 1.1)           |
++-------------+------------------+-----------+-------------+----------------------------------------+
+| 0x100 + 4k, | INIT             | RW        | 0           | contexts 4k to 4k + 3, one a byte, 7   |
+| k = 0 to 36 |                  |           |             | bits at [8j + 6 : 8j]                  |
++-------------+------------------+-----------+-------------+----------------------------------------+
 
 The fields behave as follows.
 
@@ -390,10 +398,18 @@ The fields behave as follows.
 * In INIT, bit 7 of each byte reads 0. Word 36 holds only context 144 in
   byte 0, and its other bytes read 0. Writes to these bits, and to
   read-only fields, are ignored.
+* PERF_RESULTS counts the results taken at the result port, one at each
+  ``clk_core`` edge at which ``res_valid`` and ``res_ready`` are both
+  high. PERF_LVL_STALL counts the ``clk_core`` cycles in which
+  ``lvl_valid`` is high and ``lvl_ready`` is low. Both are 32-bit counters
+  that wrap at 2^32.
+* A write of any value to PERF_RESULTS or PERF_LVL_STALL (WC) clears both
+  counters and changes nothing else. The cycles that a read returns and a
+  write clears are given in section 10.
 
 All registers other than CORE_RST are in ``clk_core`` and are reached
-through the bridge. CTRL, STATUS and INIT are cleared by a core reset and
-kept through a fabric reset.
+through the bridge. CTRL, STATUS, INIT, PERF_RESULTS and PERF_LVL_STALL
+are cleared by a core reset and kept through a fabric reset.
 
 The init set is changed in four steps, so that no candidate starts from a
 mixture of old and new values:
@@ -420,6 +436,11 @@ Specification, slave transfer responses).
   unaligned address, or through the bridge while the bridge still sees the
   core in reset (section 8), gets the two-cycle ERROR response. A write
   that gets ERROR changes nothing.
+* The mapped offsets are those of the table above. In revision 1.1 they
+  include 0x010 and 0x014, which answer 32-bit reads and writes with OKAY
+  through the bridge, as the other registers of ``reg_bank`` do. Offset
+  0x018 and every other offset outside the table still get ERROR. Release
+  1.0 answers ERROR at 0x010 and 0x014 (section 10).
 
 -----------
 8  Resets
@@ -481,6 +502,11 @@ pin.
 |                   | way the reset clears what a write  | reads 1, and INIT and CTRL read 0  |
 |                   | changed                            |                                    |
 +-------------------+------------------------------------+------------------------------------+
+| PERF_RESULTS,     | both counters are cleared, and no  | both count from 0. The first event |
+| PERF_LVL_STALL    | event is counted                   | that can be counted is in the      |
+| (core reset)      |                                    | cycle that ends at the third edge  |
+|                   |                                    | (section 10.3)                     |
++-------------------+------------------------------------+------------------------------------+
 | AHB-Lite (fabric  | the bus must hold ``ahb_hready``   | an address phase in the first      |
 | reset)            | high until a transfer is offered.  | cycle is captured, its data phase  |
 |                   | ``ahb_hreadyout`` is known from    | is held with ``ahb_hreadyout`` low |
@@ -495,6 +521,10 @@ pin.
 |                   | completes as usual                 |                                    |
 +-------------------+------------------------------------+------------------------------------+
 | core streams      | unaffected                         | unaffected                         |
+| (fabric reset)    |                                    |                                    |
++-------------------+------------------------------------+------------------------------------+
+| PERF_RESULTS,     | kept, and events are counted       | kept                               |
+| PERF_LVL_STALL    | through the reset                  |                                    |
 | (fabric reset)    |                                    |                                    |
 +-------------------+------------------------------------+------------------------------------+
 
@@ -585,6 +615,15 @@ listed below. Where the order is free, no result depends on it.
 | in the cycle a new event   |                                                                |
 | sets the bit               |                                                                |
 +----------------------------+----------------------------------------------------------------+
+| write to PERF_RESULTS or   | both counters are cleared, and the event is counted after the  |
+| PERF_LVL_STALL and an      | clear. An event in the cycle before the request is cleared     |
+| event in the cycle of its  | with the others (section 10.2)                                 |
+| request                    |                                                                |
++----------------------------+----------------------------------------------------------------+
+| read of PERF_RESULTS or    | the read returns the events of the cycles before the cycle of  |
+| PERF_LVL_STALL while       | its request. All 32 bits are taken in one cycle, so a read     |
+| events are counted         | never mixes two counts (section 10.2)                          |
++----------------------------+----------------------------------------------------------------+
 | first beat of a new packet | the current candidate is completed with zeros and flagged      |
 | before the current one is  | ``malformed``, and the new first beat waits for a descriptor   |
 | complete                   | and pairs as section 3 states                                  |
@@ -602,3 +641,96 @@ listed below. Where the order is free, no result depends on it.
 | fabric reset in            | as section 8 states, and the core streams are unaffected       |
 | mid-traffic                |                                                                |
 +----------------------------+----------------------------------------------------------------+
+
+-------------------
+10  Revision 1.1
+-------------------
+
+Revision 1.1 of this document describes release 1.1 of the block, which
+adds two read-only 32-bit counters to ``reg_bank``: PERF_RESULTS at 0x010
+and PERF_LVL_STALL at 0x014 (section 7). Ports, pins, clocks and SRAMs are
+unchanged, and so is every other register and behaviour. Release 1.0
+follows revision 1.0, which lacks both registers. The responses of the two
+releases to aligned 32-bit transfers outside the map of revision 1.0 are
+listed below.
+
+================================  ============  ======================
+Offset                            Release 1.0   Release 1.1
+================================  ============  ======================
+0x010                             ERROR         PERF_RESULTS, OKAY
+0x014                             ERROR         PERF_LVL_STALL, OKAY
+0x018 to 0x0FC, 0x194 to 0xFFC    ERROR         ERROR
+================================  ============  ======================
+
+ID reads 0x42435245 in both releases, so software tells them apart by the
+response to a read of 0x010.
+
+10.1  Events
+~~~~~~~~~~~~
+
+Each counter counts one condition at the ports of ``clk_core``. An event
+is in cycle E when its condition holds in cycle E, as sampled at the
+``clk_core`` edge that ends cycle E. The events are listed below.
+
+================  ============================================================
+Counter           Event in cycle E
+================  ============================================================
+PERF_RESULTS      ``res_valid`` and ``res_ready`` both high (a result taken)
+PERF_LVL_STALL    ``lvl_valid`` high and ``lvl_ready`` low
+================  ============================================================
+
+Each event is first registered in a flop beside the registers of its port
+(``result_taken`` in ``res_arb``, ``lvl_stall`` in ``cb_writer``), so its
+pulse is high in cycle E + 1. ``reg_bank`` adds the pulse to its counter
+at the edge that ends cycle E + 1, as follows.
+
+::
+
+    perf_x <= (perf_clear ? 0 : perf_x) + pulse_x
+
+``perf_clear`` is high in cycle R + 1 of a clearing write (section 10.2),
+so a clear and a pulse in the same cycle leave the counter at 1. A wrap
+takes 2^32 events, about 3 s of traffic at 1.41 GHz, which no testbench
+run reaches.
+
+10.2  Reads and clearing writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer through the bridge reaches ``reg_bank`` as a request that is
+high for one ``clk_core`` cycle (``req_valid`` in ``blackcap_re``), called
+cycle R below. ``reg_bank`` registers the request, decodes it in cycle
+R + 1 and answers in cycle R + 2 (section 7). The counts follow from that.
+
+* A read with its request in cycle R returns the number of events in the
+  cycles E <= R - 1 since the last clear or core reset. All 32 bits are
+  read from the counter in cycle R + 1.
+* A clearing write with its request in cycle R removes the events in the
+  cycles E <= R - 1. The event in cycle R, and every later one, is counted
+  after the clear. A read with its request in a later cycle R' therefore
+  returns the events in cycles R to R' - 1.
+
+Note that the number of cycles from the AHB address phase to cycle R is
+not fixed, because the request passes a two-flop synchronizer (section 7).
+A testbench at the ports can therefore check an exact count only when the
+counted condition stays low from the address phase of the access to its
+response. Otherwise a read returns at least the events before the address
+phase and at most the events before the response, and a clearing write
+removes events within the same bounds.
+
+10.3  Resets
+~~~~~~~~~~~~
+
+A core reset clears both counters and both event flops. The core is in
+reset in each cycle that ends at a ``clk_core`` edge from the first one
+after ``rst_core_n`` falls to the second one after it rises, both
+included. An event in cycle E is counted only if the core is out of reset
+in cycle E and in cycle E + 1. After a core reset the first event that can
+be counted is therefore in the cycle that ends at the third edge after
+``rst_core_n`` rises. The result that may be taken at the first edge after
+the assertion (section 8) is not counted. Note that ``lvl_ready`` can
+still be low in the cycles after the release, and a sender that holds
+``lvl_valid`` high then adds to PERF_LVL_STALL.
+
+A fabric reset keeps both counters, as it keeps CTRL, STATUS and INIT, and
+events are counted through it. A clearing write that a fabric reset
+abandons may or may not have cleared them (section 8).

@@ -7,6 +7,8 @@
 Blackcap-RE Specification
 =============================
 
+:Revision: 1.1
+
 ----------
 1  Design
 ----------
@@ -26,6 +28,10 @@ the fabric clock ``clk_fab`` at 400 MHz. Four identical lanes
 coefficient position per cycle. The block has ten SRAM macros. The plan
 estimated about 84,000 placed cells. The frozen RTL synthesizes to
 116,418 cells and places to 131,627 (section 7).
+
+Release 1.0 is signed off. Release 1.1 adds two performance counters to
+the register bank, and spare cells, as a functional ECO on the routed
+database of release 1.0 (section 9).
 
 The ports, the descriptor, level, result and snapshot layouts, the register
 map and the behaviour at the ports are given in the Blackcap-RE Interface
@@ -775,7 +781,9 @@ further gate that stops its pipeline while it is idle.
 
 The design has full scan. The 29,666 registers of the netlist form 24
 chains in ``clk_core`` of about 1,240 flops each and one chain in
-``clk_fab``, and no chain mixes clocks.
+``clk_fab``, and no chain mixes clocks. In release 1.1 the 66 new registers
+join the ``clk_core`` chains, and the spare cells are on no chain (section
+9).
 Chains are inserted in layout, and the RTL ties ``scan_out`` to 0. In
 ``test_mode`` the reset pins pass straight through the reset synchronizers.
 The modes are listed below.
@@ -914,7 +922,7 @@ fixed at 4 (section 3.6).
 Synthesis that keeps the hierarchy (``make count``) gives the cells of each
 unit, listed below against the plan's estimate. Flat synthesis, which the
 layout starts from, merges across the units and gives 116,418 cells,
-29,720 of them registers.
+29,720 of them registers. Release 1.1 adds 66 registers (section 9.1).
 
 +---------------------------------------------+-----------+------------------+------------------+
 | Part (modules)                              | Copies    | Plan's estimate  | Synthesized      |
@@ -1138,9 +1146,128 @@ runs.
 |                                | 131,627 placed (section 7)    | reports                   |
 +--------------------------------+-------------------------------+---------------------------+
 
----------------
-9  References
----------------
+-----------------
+9  Release 1.1
+-----------------
+
+Release 1.1 adds two performance counters to ``reg_bank`` and spare cells
+for later functional ECOs. Its floorplan, SRAMs, pins, clocks, constraints
+and targets are those of release 1.0. Its registers and their timing at
+the ports are given in the Blackcap-RE Interface Specification, revision
+1.1, section 7 and section 10.
+
+9.1  Performance counters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+PERF_RESULTS counts the results taken at the result port, and
+PERF_LVL_STALL counts the ``clk_core`` cycles in which ``lvl_valid`` is
+high and ``lvl_ready`` is low. Each event is registered in one flop beside
+the existing registers of its port, and ``reg_bank`` counts the registered
+pulse one cycle later. The registers that release 1.1 adds are listed
+below. All of them are in ``clk_core`` and are cleared by the core reset.
+
+===============  ====================  ====  ======================================================
+Module           Register              Bits  Next state
+===============  ====================  ====  ======================================================
+``res_arb``      ``result_taken``      1     ``res_valid & res_ready``
+``cb_writer``    ``lvl_stall``         1     ``lvl_valid & !lvl_ready``
+``reg_bank``     ``perf_results``      32    ``perf_clear ? result_taken : perf_results + result_taken``
+``reg_bank``     ``perf_lvl_stall``    32    ``perf_clear ? lvl_stall : perf_lvl_stall + lvl_stall``
+``reg_bank``     ``read_*``            8     address selects of the request, loaded with it
+total                                  74
+===============  ====================  ====  ======================================================
+
+``perf_clear`` is a write of any value to offset 0x010 or 0x014. One write
+therefore clears both counters, and the pulse of that cycle is the first
+one counted after the clear. The read multiplexer of ``reg_bank`` takes
+the two counters, and both offsets join the mapped set. That changes the
+error response of ``reg_bank`` (``resp_error``) as well.
+
+The eight ``read_*`` registers hold the selects of the read multiplexer,
+the mapped flag, the read-data qualifier and the two counter selects,
+decoded from the bridge's request as ``access_addr`` is loaded. With the
+compares of ``access_addr`` in front of it, the read path of the copied
+cones was eleven gates deep and missed setup at SS by 84 ps on the routed
+wires (run R27). Writes other than the clear keep the decode of
+``access_addr``, so their registers are unchanged.
+
+The event flops keep the counters off the port paths, which are the
+tightest of the block. Release 1.0's worst setup path starts at
+``snap_first`` and its worst hold path at ``snap_data[22]``, and in the
+layout of run R19 the worst input path ran from ``lvl_valid`` into the
+writer's beat register. ``res_ready`` is the load enable of the result
+register, and ``lvl_valid`` enables the level input register, both within
+their cycle. ``reg_bank`` lies in the snapshot channel, far from both
+ports (section 5), so a counter fed from these nets directly would add
+load and wire within that cycle. An event flop adds one gate and one flop
+beside the port registers, and its pulse has a whole cycle to reach
+``reg_bank``.
+
+The RTL of release 1.1 thus has 74 registers more than that of release
+1.0, all in ``clk_core``. They are scan flops on the ``clk_core`` chains,
+as full scan requires (section 4.4). The patched copy synthesizes to
+116,667 cells with 29,794 registers. The ECO layout holds 132,609 cells
+without fill (run R28), 982 more than release 1.0, of which 672 are
+spares.
+
+9.2  ECO on the release 1.0 database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, model, testbench, flow scripts and sign-off configuration of
+release 1.0 stay as they are, so that make rebuilds release 1.0 and its
+routed database from a clean checkout. The changes of release 1.1 are
+kept in eco/ as patches: the RTL change in ``eco/rtl.patch``, and any
+change of the model or the testbench beside it. Make applies them to a
+copy of the sources in the build folder and synthesizes that copy with the
+synthesis script and constraints of release 1.0.
+
+The ECO does not lay out the new RTL afresh. It edits the routed database
+of release 1.0. The netlist of the patched copy is compared with that of
+release 1.0 register by register, and every cone whose next state differs
+is copied into the database with its registers. Besides the counters and
+the event flops, this takes in the read data and the error response of
+``reg_bank``. The ECO's report lists the copied cones. New cells take the
+sites of fill, and timing repair adds buffers in preference to moving or
+resizing cells of release 1.0.
+
+The ECO has a sign-off configuration of its own, with the locked limits of
+release 1.0, its own goals and a frozen table whose start is the routed
+database of release 1.0. The frozen check fails on any difference from
+that database that its except list does not name. The ECO script writes
+the list from the difference of the two databases: every new cell, and
+every cell of release 1.0 that is removed, resized or moved, each with its
+reason. The final netlist must be equivalent to the synthesis of the
+patched copy.
+
+9.3  Spare cells
+~~~~~~~~~~~~~~~~
+
+The spare cells are spread over the standard-cell area. Every spare is
+named with the prefix ``spare_``, has its inputs tied and its outputs open,
+and is not on the clock tree. Their number is set from the placed
+utilization of the routed database of release 1.0, not from the 62.81% at
+floorplan. That utilization is 60.92% (21,290 um2 of cells on 34,947 um2
+of rows outside the SRAMs and their halos), which leaves 13,657 um2 free.
+Release 1.1 holds 56 clusters on a grid of tiles of about 25 um, each of
+two NAND2x1, two NOR2x1, two INVx1, one BUFx2, one AO21x1, one OA21x2,
+one AO22x1 (ASAP7 has no 2:1 multiplexer, so AO22 with a spare inverter
+on the select stands in) and one SDFHx1, all RVT, with one TIELOx1 that
+ties their inputs. That is 616 spares and 56 tie cells in 69.4 um2, 0.5%
+of the free area, about 0.8 uW of leakage at SS. A change of a few gates
+and a flop finds a cluster within 25 um of 99.6% of the cells east of the
+level SRAMs, while clusters are kept out of the SRAM channels, so the
+cells beside the level SRAMs have their nearest cluster up to 89 um
+away.
+
+The spares are on no chain by design. The project's scan checks and the
+scan chain table therefore leave out every cell whose name starts with
+``spare_``, and each reports how many cells it left out. Every other flop
+must still be on a chain, so a flop taken off its chain fails the checks
+as before.
+
+----------------
+10  References
+----------------
 
 * ITU-T H.266 | ISO/IEC 23090-3, Versatile Video Coding.
 * AMBA 3 AHB-Lite Protocol Specification.

@@ -178,8 +178,12 @@ ECO_ON_LAYOUT := LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DB=$(ECO_LAYOUT)/3_final.odb FIN
 eco-check-floorplan eco-check-columns: $(ECO_LAYOUT)/3_final.odb $(ECO_LAYOUT)/reports/floorplan.rpt
 	$(MAKE) $(@:eco-%=%) $(ECO_ON_LAYOUT)
 
-eco-route-check eco-clock-report eco-check-vt: $(ECO_LAYOUT)/3_final.odb
+eco-route-check eco-clock-report: $(ECO_LAYOUT)/3_final.odb
 	$(MAKE) $(@:eco-%=%) $(ECO_ON_LAYOUT)
+
+# Release 1.0's check-vt names its own final stage, so it is not reused.
+eco-check-vt: $(ECO_LAYOUT)/3_final.odb
+	python3 scripts/check_vt.py $(ECO_LAYOUT)/final.def
 
 eco-scan-shift: $(ECO_LAYOUT)/3_final.odb
 	SIM_NETLIST="$(SIM_NETLIST)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -190,13 +194,16 @@ eco-xprop: $(ECO_LAYOUT)/3_final.odb
 	SIM_NETLIST="$(SIM_NETLIST)" PLATFORM_DIR=$(PLATFORM_DIR) XPROP_BUILD=$(ECO_DIR)/xprop_final \
 	sh scripts/xprop_check.sh $(ECO_LAYOUT)/final.v scan-stitched
 
-# The final netlist against the patched RTL, scan held off
+# The final netlist against the patched RTL, scan held off. Most of it is
+# release 1.0's synthesis, whose stages guide the proof; with the patched
+# copy's stages, 318 registers found no partner and the proof gave no
+# answer (ECO trial).
 eco-equiv: $(ECO_LAYOUT)/3_final.odb $(ECO_DIR)/synth/$(TOP).v
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(ADDITIONAL_LIBS)" EQUIV_THREADS=$(THREADS) \
-	$(EQUIV_NETLIST) "$(ECO_RTL)" $(TOP) $(ECO_LAYOUT)/final.v $(ECO_DIR)/synth/stages \
+	$(EQUIV_NETLIST) "$(ECO_RTL)" $(TOP) $(ECO_LAYOUT)/final.v $(BUILD)/synth/stages \
 	    $(ECO_DIR)/equiv "$(EQUIV_CLOCKS)" "$(SCAN_ENABLE_PORT)=0 test_mode=0" $(SCAN_OUT_PORT)
 
-eco-own-checks: eco-xprop eco-scan-shift eco-equiv eco-check-floorplan eco-check-columns eco-route-check \
+eco-own-checks: eco-frozen-check eco-xprop eco-scan-shift eco-equiv eco-check-floorplan eco-check-columns eco-route-check \
                 eco-clock-report eco-check-vt
 
 # ----------------------------------------------------------------------
@@ -236,3 +243,31 @@ $(ECO_DIR)/$(TOP)_eco_frozen.toml: $(ECO_LAYOUT)/3_final.odb scripts/eco_frozen.
 
 eco-frozen: $(ECO_DIR)/$(TOP)_eco_frozen.toml
 	cp $< $(ECO_FROZEN)
+
+# ----------------------------------------------------------------------
+# Continuous integration of the ECO
+# ----------------------------------------------------------------------
+
+# The ECO layout from release 1.0's, its route check, floorplan and scan
+# checks, its bench, and the committed frozen table against a fresh one.
+# Coverage, mutants, equivalence and the views are left to make
+# eco-signoff.
+.PHONY: eco-test eco-frozen-check
+eco-frozen-check: $(ECO_DIR)/$(TOP)_eco_frozen.toml
+	cmp $(ECO_FROZEN) $<
+
+eco-test: eco-gds eco-frozen-check eco-route-check eco-check-floorplan eco-check-columns eco-check-vt eco-scan-shift
+	signoff run $(ECO_CFG) --only lock,design,bench --out $(ECO_DIR)/signoff/ci
+
+# ----------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------
+
+# From a clean checkout: release 1.0's layout, the ECO on it, the views of
+# release 1.1, its whole sign-off run and the own checks
+.PHONY: eco-signoff
+eco-signoff: eco-views eco-frozen-check
+	signoff run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full; \
+	status=$$?; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status

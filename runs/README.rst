@@ -67,6 +67,10 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R26  | 430c512    | release   | +24.2| 0    | +6.5 | 3,654 tr | 0    | 21128  | r11_release.rst               |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R27  | (tree)     | ECO       | +0.8 |      | +8.5 |          | 0    |        | r12_eco.rst                   |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R28  | 4f29435    | ECO       | +0.8 | 0    | +8.5 |          | 0    |        | r12_eco.rst                   |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in
