@@ -711,11 +711,12 @@ R + 1 and answers in cycle R + 2 (section 7). The counts follow from that.
 
 Note that the number of cycles from the AHB address phase to cycle R is
 not fixed, because the request passes a two-flop synchronizer (section 7).
-A testbench at the ports can therefore check an exact count only when the
-counted condition stays low from the address phase of the access to its
-response. Otherwise a read returns at least the events before the address
-phase and at most the events before the response, and a clearing write
-removes events within the same bounds.
+With both clocks free-running and no fabric edge within a few picoseconds
+of a ``clk_core`` edge, the bridge raises its request at the first
+``clk_fab`` edge after the address phase, and cycle R begins at the third
+``clk_core`` edge after that. Otherwise a read returns at least the events
+before the address phase and at most the events before the response, and
+a clearing write removes events within the same bounds.
 
 10.3  Resets
 ~~~~~~~~~~~~
