@@ -402,8 +402,10 @@ The findings are listed below in the same form as those of section 1.
 |        | reach their registers within    |          | one flop beside the existing | with setup and hold at the   |
 |        | the cycle, after 320 ps and 285 |          | registers of its port, and   | ports no worse than release  |
 |        | ps of external delay, and the   |          | ``reg_bank`` counts the      | 1.0's (+24.2 ps, +6.5 ps).   |
-|        | worst setup and hold paths of   |          | registered pulse one cycle   | Not run yet; own timing of   |
-|        |                                 |          |                              | R28 gives +0.8 ps and +8.5 ps|
+|        | worst setup and hold paths of   |          | registered pulse one cycle   | R29 (slack): hold +6.5 ps as |
+|        |                                 |          |                              | before, port paths as before;|
+|        |                                 |          |                              | worst setup +7.8 ps on the   |
+|        |                                 |          |                              | stall counter, an open item. |
 |        | release 1.0 (run R26) already   |          | later (Blackcap-RE           |                              |
 |        | start at input ports. A counter |          | Specification, section 9.1). |                              |
 |        | gate on those nets beside       |          |                              |                              |

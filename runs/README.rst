@@ -71,6 +71,8 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R28  | 4f29435    | ECO       | +0.8 | 0    | +8.5 |          | 0    |        | r12_eco.rst                   |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R29  | 4f29435    | slack     | +7.8 | 0    | +6.5 |          |      |        | r12_eco.rst                   |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in

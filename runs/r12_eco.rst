@@ -115,3 +115,31 @@ that moves one unlisted start cell. The own setup margin fell from
 +15.0 ps to +0.8 ps on the path from the stall event flop at the west
 edge to the stall counter in the register bank, 210 um away, so release
 1.0's sign-off margin of +24.2 ps is not expected to hold there.
+
+=====================================================
+R29  Sign-off slack of the ECO layout
+=====================================================
+
+``signoff run signoff/blackcap_re_eco.toml --only slack,electrical -j 4``
+on R28's layout, 24 minutes. Both checks pass (45 of 45 slack items).
+
+.. code-block:: text
+
+   setup/func/SS  0.007754 ns, u_cb_writer.lvl_stall$_SDFF_PP0_/QN to u_reg_bank.perf_lvl_stall[31]$_SDFF_PP0_/D
+   setup/func/TT  0.10973 ns, snap_first to u_snap_mgr.queue_data[1][70]$_DFFE_PP_/D
+   setup/shift/SS 0.3384 ns, u_ahb_bridge.hold_wdata[18]$_DFFE_PP_/QN to u_ahb_bridge.req_wdata[18]$_DFFE_PP_/D
+   hold/func/FF   0.006506 ns, snap_data[22] to u_snap_mgr.queue_data[0][22]$_DFFE_PP_/D
+
+======================================  ==================  ==================
+Sign-off slack                          Release 1.0 (R26)   R29
+======================================  ==================  ==================
+Setup func, SS / TT / FF                +24.2 / +109.7 /    +7.8 / +109.7 /
+                                        +152.3 ps           +152.0 ps
+Setup shift, SS                         +339.6 ps           +338.4 ps
+Hold, FF                                +6.5 ps             +6.5 ps
+======================================  ==================  ==================
+
+Hold and the port paths are as in release 1.0; the worst setup path at
+SS is new, from the stall event flop at the west edge to the top bit of
+its counter in the register bank. It meets timing but lowers the margin
+by 16.4 ps, and stays open.

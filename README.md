@@ -37,16 +37,32 @@ bench patches to a copy under build/eco/src.
   SLVT 5.3% of 132,609 cells, 25 chains of 29,790 flops shift with the 56
   spare flops left out, the four-state reset check passes, and sign-off's
   frozen check passes (768 start cells removed, 1,750 cells added, none
-  moved or resized).
-- Open for release 1.1: the whole sign-off run of the ECO configuration
-  with `--record`, the release run, DRC with four further seeds, the
-  frozen check on a copy with one unlisted moved cell, and the equivalence
-  of the final netlist (`make eco-equiv`) have not finished. The own setup
-  margin fell from +15.0 ps to +0.8 ps on the path from the stall event
-  flop at the west edge to its counter in the register bank, 210 um away,
-  so release 1.0's sign-off margin of +24.2 ps is not expected to hold on
-  that path. A counter wrap (2^32 events) is out of reach of the bench's
-  runs and is not simulated.
+  moved or resized). Sign-off's slack and electrical checks of the same
+  layout (run R29, `--only slack,electrical`) pass: setup +7.8 ps in func
+  at SS, +109.7 ps at TT and +152.0 ps at FF, +338.4 ps in shift, hold
+  +6.5 ps at FF (release 1.0: +24.2, +109.7, +152.3, +339.6 and +6.5 ps).
+  The bench of the patched copy passes 10 of 10 runs, with coverage 100%
+  of 1,803 lines and 741 branches and mutants 28 of 30 and 19 of 20.
+- Open for release 1.1:
+  - Setup at SS in func is +7.8 ps, under release 1.0's +24.2 ps, on the
+    path from the stall event flop `u_cb_writer.lvl_stall` at the west
+    edge to `u_reg_bank.perf_lvl_stall[31]`, 210 um away through the
+    32-bit increment. A form of the counter that takes the event as the
+    last select left 1,069 router violations at the register bank and was
+    taken back (R27).
+  - The whole sign-off run of the ECO configuration with `--record`, the
+    release run and DRC with four further seeds have not been run, nor
+    has the fault run that moves one unlisted start cell (the `[[fault]]`
+    entry is in the configuration).
+  - `make eco-equiv` ended without an answer (exit 2) with either set of
+    hints (tools/README.rst); no equivalence proof of the ECO netlist has
+    passed yet.
+  - Mutant 30 of the patched copy's draw (`lane_tpl`, `column_third` of
+    lane 2, bit 2 held at 0; release 1.0 code, drawn because the patch
+    moved the draw) survives 64 extra seeds and directed lane-2 cases; it
+    needs a better test.
+  - A counter wrap (2^32 events) is out of reach of the bench's runs and
+    is not simulated.
 
 CI runs the ECO through `make eco-test` (layout, route, floorplan, column,
 scan and frozen-table checks, and the bench of the patched copy); it
