@@ -357,8 +357,9 @@ The findings are listed below in the same form as those of section 1.
 |        | repair all move or remove cells |          | databases: every new cell,   | and fails on a copy that     |
 |        | of the release 1.0 database.    |          | and every removed, resized   | moves one unlisted cell of   |
 |        | The placement item of the       |          | or moved cell of release     | release 1.0. Run             |
-|        | frozen check counts each of     |          | 1.0, with its reason. Timing | R28 (passes); the copy is    |
-|        |                                 |          |                              | not run yet.                 |
+|        | frozen check counts each of     |          | 1.0, with its reason. Timing | R28 (passes), and the fault  |
+|        |                                 |          |                              | moved_start_cell (caught,    |
+|        |                                 |          |                              | R29).                        |
 |        | them, so an except list that    |          | repair adds buffers in       |                              |
 |        | names only the new cells fails. |          | preference to moving cells   |                              |
 |        |                                 |          | of release 1.0.              |                              |

@@ -143,3 +143,9 @@ Hold and the port paths are as in release 1.0; the worst setup path at
 SS is new, from the stall event flop at the west edge to the top bit of
 its counter in the register bank. It meets timing but lowers the margin
 by 16.4 ps, and stays open.
+
+The fault ``moved_start_cell`` of the ECO configuration was run on the
+same build (``--only faults``, 14 minutes) and is caught::
+
+   moved_start_cell: caught by frozen:placement: 1 changes: _119000_
+   (was 145.584 77.22 R0, is 145.638 77.22 R0)

@@ -51,9 +51,9 @@ bench patches to a copy under build/eco/src.
     last select left 1,069 router violations at the register bank and was
     taken back (R27).
   - The whole sign-off run of the ECO configuration with `--record`, the
-    release run and DRC with four further seeds have not been run, nor
-    has the fault run that moves one unlisted start cell (the `[[fault]]`
-    entry is in the configuration).
+    release run and DRC with four further seeds have not been run. The
+    configuration's fault that moves one unlisted start cell is caught by
+    the frozen check's placement item (`--only faults`, R29).
   - `make eco-equiv` ended without an answer (exit 2) with either set of
     hints (tools/README.rst); no equivalence proof of the ECO netlist has
     passed yet.
