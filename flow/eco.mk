@@ -128,6 +128,10 @@ $(ECO_LAYOUT)/$(1).odb: $(ECO_LAYOUT)/$(1).sha | $(2)
 	$(PNR) $(PNR_FLAGS) -log $(ECO_LAYOUT)/$(1).log $(firstword $(3))
 endef
 
+# The stitch report comes with release 1.0's layout, which a clean checkout
+# has still to build
+$(REPORT_DIR)/scan_chains.rpt: | $(LAYOUT_DIR)/12_final.odb
+
 $(eval $(call eco_stage,1_logic,$(LAYOUT_DIR)/12_final.odb,flow/eco_logic.tcl flow/eco_common.tcl \
     $(ECO_DIR)/compare/cones.txt flow/eco_spares.tcl $(REPORT_DIR)/scan_chains.rpt, \
     ECO_PREFIX ECO_CONE_VT ECO_PORT_TAP ECO_PORT_NEIGHBOURS ECO_SPREAD_FANOUT ECO_LEAF_ADDED ROUTING_ADJUSTMENT SLEW_MARGIN CELL_PAD_IN_SITES \
