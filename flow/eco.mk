@@ -207,7 +207,14 @@ eco-equiv: $(ECO_LAYOUT)/3_final.odb $(ECO_DIR)/synth/$(TOP).v
 	$(EQUIV_NETLIST) "$(ECO_RTL)" $(TOP) $(ECO_LAYOUT)/final.v $(BUILD)/synth/stages \
 	    $(ECO_DIR)/equiv "$(EQUIV_CLOCKS)" "$(SCAN_ENABLE_PORT)=0 test_mode=0" $(SCAN_OUT_PORT)
 
-eco-own-checks: eco-frozen-check eco-xprop eco-scan-shift eco-equiv eco-check-floorplan eco-check-columns eco-route-check \
+# Premise of the surviving mutant on lane_tpl's third column entry. The
+# walk of lane_seq is unchanged by the patches, so the proof reads rtl/.
+.PHONY: eco-proof
+eco-proof:
+	@mkdir -p $(ECO_DIR)/proof
+	sby -f -d $(ECO_DIR)/proof/seq_premise tests/formal/seq_premise.sby
+
+eco-own-checks: eco-proof eco-frozen-check eco-xprop eco-scan-shift eco-equiv eco-check-floorplan eco-check-columns eco-route-check \
                 eco-clock-report eco-check-vt
 
 # ----------------------------------------------------------------------
@@ -229,6 +236,14 @@ $(ECO_VIEWS)/$(VIEW_NAME)_spares.txt: $(ECO_LAYOUT)/3_final.odb scripts/spare_ma
 	LAYOUT_DB=$< SPARE_MAP=$@ $(PNR) $(PNR_FLAGS) -log $(ECO_DIR)/spare_map.log scripts/spare_map.tcl
 
 eco-spare-map: $(ECO_VIEWS)/$(VIEW_NAME)_spares.txt
+
+# Picture of the ECO's new cells and the spares, with the SRAMs, for the
+# README
+.PHONY: eco-image
+eco-image: $(ECO_LAYOUT)/final.gds
+	LAYOUT_DEF=$(ECO_LAYOUT)/final.def IMAGE=$(ECO_LAYOUT)/reports/eco_cells.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/eco_image.tcl > $(ECO_LAYOUT)/image.log 2>&1
+	convert $(ECO_LAYOUT)/reports/eco_cells.png -resize 900x -colors 128 doc/layout_eco.png
 
 eco-views-commit: eco-views
 	mkdir -p views/1.1
@@ -260,7 +275,7 @@ eco-frozen: $(ECO_DIR)/$(TOP)_eco_frozen.toml
 eco-frozen-check: $(ECO_DIR)/$(TOP)_eco_frozen.toml
 	cmp $(ECO_FROZEN) $<
 
-eco-test: eco-gds eco-frozen-check eco-route-check eco-check-floorplan eco-check-columns eco-check-vt eco-scan-shift
+eco-test: eco-proof eco-gds eco-frozen-check eco-route-check eco-check-floorplan eco-check-columns eco-check-vt eco-scan-shift
 	signoff run $(ECO_CFG) --only lock,design,bench --out $(ECO_DIR)/signoff/ci
 
 # ----------------------------------------------------------------------
