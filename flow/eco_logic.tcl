@@ -168,7 +168,10 @@ foreach line $lines {
     if {$twin eq ""} {
         error "$name: $master has no scan twin"
     }
-    set inst [odb::dbInst_create [block] [find_master $twin] $name]
+    # Brackets are escaped as in the names that the database read from the
+    # netlist. Bare ones make the name a bus bit to the timer, which then
+    # finds no pin for the parasitics of the register's nets.
+    set inst [odb::dbInst_create [block] [find_master $twin] [string map {[ \\[ ] \\]} $name]]
     dict set registers [lindex [split $name \$] 0] $inst
     lappend new_flops $inst
     lappend new_cells $inst
