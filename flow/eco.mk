@@ -185,6 +185,15 @@ eco-check-floorplan eco-check-columns: $(ECO_LAYOUT)/3_final.odb $(ECO_LAYOUT)/r
 eco-route-check eco-clock-report: $(ECO_LAYOUT)/3_final.odb
 	$(MAKE) $(@:eco-%=%) $(ECO_ON_LAYOUT)
 
+# Clock arrival of each event flop within the spread of the registers
+# that its port reaches in the cycle
+EVENT_FLOPS := u_cb_writer.lvl_stall* lvl_valid u_res_arb.result_taken* res_ready
+
+.PHONY: eco-event-clock
+eco-event-clock: $(ECO_LAYOUT)/3_final.odb
+	LAYOUT_DB=$< REPORT_DIR=$(ECO_LAYOUT)/reports EVENT_FLOPS="$(EVENT_FLOPS)" \
+	$(PNR) $(PNR_FLAGS) -log $(ECO_DIR)/event_clock.log scripts/event_clock.tcl
+
 # Release 1.0's check-vt names its own final stage, so it is not reused.
 eco-check-vt: $(ECO_LAYOUT)/3_final.odb
 	python3 scripts/check_vt.py $(ECO_LAYOUT)/final.def
@@ -215,7 +224,7 @@ eco-proof:
 	sby -f -d $(ECO_DIR)/proof/seq_premise tests/formal/seq_premise.sby
 
 eco-own-checks: eco-proof eco-frozen-check eco-xprop eco-scan-shift eco-equiv eco-check-floorplan eco-check-columns eco-route-check \
-                eco-clock-report eco-check-vt
+                eco-clock-report eco-event-clock eco-check-vt
 
 # ----------------------------------------------------------------------
 # Hand-off views of release 1.1
@@ -283,10 +292,12 @@ eco-test: eco-proof eco-gds eco-frozen-check eco-route-check eco-check-floorplan
 # ----------------------------------------------------------------------
 
 # From a clean checkout: release 1.0's layout, the ECO on it, the views of
-# release 1.1, its whole sign-off run and the own checks
+# release 1.1, its whole sign-off run and the own checks. The own checks
+# run with -k, because the equivalence step ends without an answer and
+# would stop the checks after it.
 .PHONY: eco-signoff
 eco-signoff: eco-views eco-frozen-check
 	signoff run $(ECO_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full; \
 	status=$$?; \
-	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
