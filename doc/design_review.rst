@@ -356,63 +356,65 @@ The findings are listed below in the same form as those of section 1.
 |        | and resizing cells in timing    |          | difference of the two        | configuration, which passes, |
 |        | repair all move or remove cells |          | databases: every new cell,   | and fails on a copy that     |
 |        | of the release 1.0 database.    |          | and every removed, resized   | moves one unlisted cell of   |
-|        | The placement item of the       |          | or moved cell of release     | release 1.0. Run             |
-|        | frozen check counts each of     |          | 1.0, with its reason. Timing | R28 (passes), and the fault  |
-|        |                                 |          |                              | moved_start_cell (caught,    |
-|        |                                 |          |                              | R29).                        |
-|        | them, so an except list that    |          | repair adds buffers in       |                              |
-|        | names only the new cells fails. |          | preference to moving cells   |                              |
-|        |                                 |          | of release 1.0.              |                              |
+|        | The placement item of the       |          | or moved cell of release     | release 1.0. Runs R32 and    |
+|        | frozen check counts each of     |          | 1.0, with its reason. Timing | R33 (passes: 1,750 cells     |
+|        | them, so an except list that    |          | repair adds buffers in       | added, 768 removed, none     |
+|        | names only the new cells fails. |          | preference to moving cells   | resized or moved), and the   |
+|        |                                 |          | of release 1.0.              | fault moved_start_cell,      |
+|        |                                 |          |                              | caught in R29 and again in   |
+|        |                                 |          |                              | R32.                         |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | E-2    | With rtl/ revised in place, the | high     | The RTL, testbench, model,   | ``make signoff`` from a      |
 |        | flow lays out the new RTL from  |          | scripts and sign-off         | clean checkout, which still  |
 |        | scratch, CI judges a fresh      |          | configuration of release 1.0 | rebuilds release 1.0         |
 |        | layout rather than the ECO, and |          | stay as they are. The        | unchanged, and the ECO's     |
 |        | the start database must be      |          | changes are patches in eco/  | make target, which rebuilds  |
-|        | rebuilt from the history, which |          | that make applies to a copy. | release 1.1. Runs            |
-|        | a shallow clone lacks.          |          | The ECO is a script on the   | R28 (ECO from release 1.0's  |
-|        |                                 |          |                              | database); make signoff from |
-|        |                                 |          |                              | a clean checkout not run yet.|
-|        |                                 |          | routed database of the       |                              |
-|        |                                 |          | unchanged flow, with a       |                              |
-|        |                                 |          | sign-off configuration of    |                              |
-|        |                                 |          | its own that has the same    |                              |
-|        |                                 |          | limits, a frozen table and   |                              |
-|        |                                 |          | its own goals.               |                              |
+|        | rebuilt from the history, which |          | that make applies to a copy. | release 1.1. Run R32: ``make |
+|        | a shallow clone lacks.          |          | The ECO is a script on the   | eco-signoff`` of a clean     |
+|        |                                 |          | routed database of the       | clone built release 1.0's    |
+|        |                                 |          | unchanged flow, with a       | layout (final DEF equal to   |
+|        |                                 |          | sign-off configuration of    | R25's byte for byte in R31), |
+|        |                                 |          | its own that has the same    | the ECO on it and its views, |
+|        |                                 |          | limits, a frozen table and   | and the whole sign-off run   |
+|        |                                 |          | its own goals.               | passed. R35: release 1.0's   |
+|        |                                 |          |                              | record check after the ECO's |
+|        |                                 |          |                              | record.                      |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | E-3    | The new offsets change which    | high     | The netlist of release 1.0   | the testbench, which reads   |
 |        | addresses are mapped, so the    |          | is compared with the         | both counters with OKAY      |
 |        | error response of ``reg_bank``  |          | synthesis of the patched     | responses, and equivalence   |
 |        | changes too. An ECO that copies |          | copy register by register,   | of the final netlist with    |
 |        | only the cones of the counters  |          | and every cone whose next    | the synthesis of the patched |
-|        | and of the read data leaves     |          | state differs is copied. The | copy. R28 (make eco-equiv).  |
-|        | 0x010 and 0x014 answering       |          | ECO's report lists them.     |                              |
-|        | ERROR, and equivalence fails at |          |                              |                              |
-|        | ``resp_error``.                 |          |                              |                              |
+|        | and of the read data leaves     |          | state differs is copied. The | copy. R32: bench 14 of 14    |
+|        | 0x010 and 0x014 answering       |          | ECO's report lists them.     | items, the counters run      |
+|        | ERROR, and equivalence fails at |          |                              | among them; sign-off's equiv |
+|        | ``resp_error``.                 |          |                              | check proves 29,794          |
+|        |                                 |          |                              | registers and 102 outputs    |
+|        |                                 |          |                              | equal. The project's own     |
+|        |                                 |          |                              | step gives no answer.        |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | E-4    | A spare scan flop with tied     | medium   | Spares carry the prefix      | the scan checks, which pass  |
 |        | inputs is a scan flop on no     |          | ``spare_``. The scan checks  | with the spares in and fail  |
 |        | chain, so the rule of the       |          | and the chain table leave    | on a flop that is not a      |
 |        | floorplan check that every scan |          | them out by that prefix and  | spare taken off its chain.   |
-|        | flop is on a chain fails, and   |          | report their count           | R28, and copies of the spare |
-|        |                                 |          |                              | layout (run R27).            |
-|        | so does the scan chain table.   |          | (Blackcap-RE Specification,  |                              |
-|        |                                 |          | section 9.3).                |                              |
+|        | flop is on a chain fails, and   |          | report their count           | R32 (25 chains of 29,790     |
+|        | so does the scan chain table.   |          | (Blackcap-RE Specification,  | flops, 56 spare flops left   |
+|        |                                 |          | section 9.3).                | out), and copies of the      |
+|        |                                 |          |                              | spare layout (run R27).      |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | E-5    | ``lvl_valid`` and ``res_ready`` | medium   | Each event is registered in  | the sign-off run of the ECO, |
 |        | reach their registers within    |          | one flop beside the existing | with setup and hold at the   |
 |        | the cycle, after 320 ps and 285 |          | registers of its port, and   | ports no worse than release  |
 |        | ps of external delay, and the   |          | ``reg_bank`` counts the      | 1.0's (+24.2 ps, +6.5 ps).   |
-|        | worst setup and hold paths of   |          | registered pulse one cycle   | R29 (slack): hold +6.5 ps as |
-|        |                                 |          |                              | before, port paths as before;|
-|        |                                 |          |                              | worst setup +7.8 ps on the   |
-|        |                                 |          |                              | stall counter, an open item. |
-|        | release 1.0 (run R26) already   |          | later (Blackcap-RE           |                              |
-|        | start at input ports. A counter |          | Specification, section 9.1). |                              |
-|        | gate on those nets beside       |          |                              |                              |
-|        | ``reg_bank``, up to 150 um      |          |                              |                              |
-|        | away, adds load and wire inside |          |                              |                              |
-|        | that cycle.                     |          |                              |                              |
+|        | worst setup and hold paths of   |          | registered pulse one cycle   | Not met in R32: the worst    |
+|        | release 1.0 (run R26) already   |          | later (Blackcap-RE           | input-port setup is +21.1 ps |
+|        | start at input ports. A counter |          | Specification, section 9.1). | (``lvl_valid``, the ECO's    |
+|        | gate on those nets beside       |          |                              | tap buffer on the port's     |
+|        | ``reg_bank``, up to 150 um      |          |                              | hold cell) and hold +5.7 ps  |
+|        | away, adds load and wire inside |          |                              | at ``snap_data[22]``; worst  |
+|        | that cycle.                     |          |                              | setup +8.0 ps on the stall   |
+|        |                                 |          |                              | counter. Open items of the   |
+|        |                                 |          |                              | README.                      |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 
 The review also noted that the number of spare cells must be set from the

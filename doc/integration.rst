@@ -20,7 +20,8 @@ tested as this document states. The ports and their behaviour are given in
 the Blackcap-RE Interface Specification, and the views that are handed
 over in the Hand-off Views document, section 1.
 
-This document describes release 1.0, commit 430c512. Its figures come
+Sections 1 to 10 describe release 1.0, commit 430c512, and section 11
+gives what release 1.1 changes. The figures of release 1.0 come
 from run R25, which built that commit from a clean clone with ``make
 signoff`` (the layout, the views, the whole sign-off run and the
 project's own checks), unless a figure names another run. The release run
@@ -399,3 +400,97 @@ IR drop                            R25    the same, ``ir_drop_pct`` and the ir c
 slack by mode and corner           R25    the same, ``setup_slack_*``, ``hold_slack_*``
 DRC windows                        R25    the same, the drc check's notes
 =================================  =====  =========================================================
+
+-----------------
+11  Release 1.1
+-----------------
+
+11.1  Changes
+~~~~~~~~~~~~~
+
+Release 1.1, commit 4af296b, is release 1.0's routed layout with a
+functional ECO. It adds two read-only 32-bit counters to the register
+bank and 616 spare cells (Blackcap-RE Specification, section 9). Ports,
+pins, the outline, the supply straps, the clocks and the SRAMs are those
+of release 1.0, so sections 2, 3, 5 and 6.1 hold unchanged and the
+abstract is the same file. Its figures come from run R32, which built
+commit cbb99a5 from a clean clone with ``make eco-signoff`` (release
+1.0's layout, the ECO, the views of release 1.1, the whole sign-off run
+and the project's own checks), unless a figure names another run. The
+release commit differs from cbb99a5 only in the recorded figures and a
+script that counts DRC windows, and the release run R33 judged the same
+build. The views are committed under ``views/1.1``.
+
+11.2  Register map
+~~~~~~~~~~~~~~~~~~
+
+The registers of ``reg_bank`` in release 1.1 are listed below. The fields
+and the behaviour of each are given in the Blackcap-RE Interface
+Specification, section 7, and the timing of the counters in its
+section 10.
+
+==============  ================  =========  =====  ==========================================
+Offset          Name              Access     Reset  Contents
+==============  ================  =========  =====  ==========================================
+0x000           ID                RO         fixed  0x42435245
+0x004           CTRL              RW         0      ``init_valid``
+0x008           STATUS            RO, W1C    0      framing errors, ``init_in_use``,
+                                                    ``committed_valid``, ``generation``
+0x00C           CORE_RST          W1C        1      ``core_reset_seen``
+0x010           PERF_RESULTS      RO, WC     0      results taken at the result port (new)
+0x014           PERF_LVL_STALL    RO, WC     0      cycles with ``lvl_valid`` high and
+                                                    ``lvl_ready`` low (new)
+0x100 to 0x190  INIT              RW         0      init values of the 145 contexts
+==============  ================  =========  =====  ==========================================
+
+A write of any value to either counter clears both. A core reset clears
+them and a fabric reset keeps them. Every other aligned offset answers
+ERROR, as in release 1.0.
+
+11.3  Figures
+~~~~~~~~~~~~~
+
+The figures of release 1.1 are listed below beside those of release 1.0
+(runs R25 and R26). Slack is the worst of the mode at the corner named,
+with extracted wires and 5% OCV.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.0             Release 1.1
+=====================================  ======================  ======================
+setup slack, func SS, TT, FF           +24.2, +109.7,          +8.0, +109.3,
+                                       +152.3 ps               +151.1 ps
+setup slack, shift SS, TT, FF          +339.6, +469.8,         +339.2, +470.7,
+                                       +539.0 ps               +539.1 ps
+hold slack, SS, TT, FF, both modes     +18.4, +13.4, +6.5 ps   +18.7, +13.7, +5.7 ps
+worst input-port setup, func SS        +24.2 ps (snap_first)   +21.1 ps (lvl_valid)
+clk_core mean arrival SS, TT, FF       325.0, 255.8, 219.8 ps  325.3, 256.1, 220.0 ps
+port skew, func SS                     11.8 ps of 35.5 ps      11.9 ps of 35.5 ps
+clock slew at TT                       32.6 ps                 36.7 ps
+IR drop VDD, VSS                       1.50%, 1.50%            1.50%, 1.50%
+power on the workload                  113.4 mW                113.1 mW
+synthesized cells (sign-off count)     116,408                 116,657
+placed cells without fill              131,627                 132,609
+cell area, wire length                 21,128 um2,             21,260 um2,
+                                       1,202,407 um            1,217,902 um
+scan flops on chains                   29,716                  29,790
+=====================================  ======================  ======================
+
+The worst setup path of release 1.1 at SS runs from the stall event flop
+``u_cb_writer.lvl_stall`` to the top bit of ``perf_lvl_stall``, 210 um
+away. The worst hold path at FF enters at ``snap_data[22]``, as in
+release 1.0. Both margins are lower than release 1.0's and are open items
+of the README. The power of release 1.1 on the workload is 0.3 mW below
+release 1.0's, although it has more cells; the cause was not traced.
+
+11.4  Spare cells
+~~~~~~~~~~~~~~~~~
+
+The 616 spare cells stand in 56 clusters on a grid of about 25 um over
+the standard-cell area, each of two NAND2x1, two NOR2x1, two INVx1, one
+BUFx2, one AO21x1, one OA21x2, one AO22x1 and one SDFHx1, with one TIELOx1
+that ties their inputs. ``views/1.1/blackcap_re_spares.txt`` gives the
+name, cell and place of each, and ``scripts/nearest_spares.py`` lists the
+nearest spares of each kind to an instance. A later metal-only change
+connects them on the layers above M1. The spare flops are on no scan
+chain and are left out of the scan table by their prefix ``spare_``.
+

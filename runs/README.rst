@@ -73,6 +73,20 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R29  | 4f29435    | slack     | +7.8 | 0    | +6.5 |          |      |        | r12_eco.rst                   |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R30  | 60e0a8d    | logic     |      |      |      |          |      |        | r13_release11.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R31  | 6681a86    | sign-off  |      |      |      |          |      | 21260  | r13_release11.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R32  | cbb99a5    | sign-off  | +8.0 | 0    | +5.7 |          | 0    | 21260  | r13_release11.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R33  | 4af296b    | release   | +8.0 | 0    | +5.7 |          | 0    | 21260  | r13_release11.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R34  | cbb99a5    | DRC       |      |      |      |          |      |        | r13_release11.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R35  | 4af296b    | slack     | +24.2| 0    | +6.5 |          |      |        | r13_release11.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R36  | 72b1a8e    | clock     |      |      |      |          |      |        | r13_release11.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in
@@ -81,7 +95,11 @@ demand exceeds the detailed router's capacity, from the congestion estimate
 run after placement. R10's setup miss lies entirely on the scan ports'
 func-mode budgets, since changed; its hold figure is at FF before repair.
 From R12 on, slack and hold are on routed layouts: the sign-off
-command's extraction for R17, R20, R21 and R23 to R26, the project's own for R19 and R22. R17's hold
+command's extraction for R17, R20, R21, R23 to R26 and R29 to R35, the
+project's own for R19, R22, R27 and R28. R29's figures and the project's
+own figures of R27 and R28 were timed with the 191 nets of the ECO's new
+flops unannotated (record of R31); R32 is the first run of the ECO layout
+with every net annotated. R35 is release 1.0's layout. R17's hold
 figure is the reset pins' removal in the shift mode (func hold at FF is
 +5.1 ps). The project's own figures for R12 to R15 and R18 were timed
 without the extracted wires, which reach the timer only through a SPEF
@@ -92,8 +110,10 @@ routing, before repair. DRC counts the router's violations.
 kept because it decided something; its figures are not reproducible from a
 commit.
 
-``signoff.csv`` in this folder is generated: the sign-off command wrote it
-in run R24 (``--record``), and its record check compares later runs with it.
+``signoff.csv`` in this folder is generated: the sign-off command wrote
+release 1.0's rows in run R24 and the ECO configuration's rows in run R32
+(``--record``), and its record check compares later runs of each
+configuration with its own rows.
 
 RTL freeze
 ==========
