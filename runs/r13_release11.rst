@@ -137,19 +137,18 @@ runs after one that fails.
    skew             40.1 ps  limit  60.0  earliest 326.7 ps at g_lane[2].u_lane.u_seq.log2_gh[0]$_DFFE_PP_/CLK
    PASS vt  SLVT 5.3% of 132609 cells (at most 28%)
 
-With every net annotated, hold at FF is +5.7 ps, from ``snap_data[22]``
-to ``u_snap_mgr.queue_data[0][22]``, the endpoint of release 1.0's worst
-hold path (+6.5 ps in R26). R29's +6.5 ps was timed with the 191 nets of
-the new flops unannotated. Every net, cell and clock buffer of this path,
-its launch reference and its capture clock is the same in both DEFs,
-wire for wire. The port budgets count from the register whose clock
-arrives at the mean arrival (the sign-off command's SDC helper), and the
-mean moved by +0.3 ps at SS and +0.2 ps at FF with the 74 new flops, so
-the reference register and its arrival differ from release 1.0's, as
-R35 shows. Setup at SS in func is +8.0 ps on the stall counter's
-carry chain, and the worst port path at SS is +21.1 ps, from
-``lvl_valid`` to ``u_cb_writer.beat[96]`` (release 1.0: +24.2 ps from
-``snap_first``).
+With every net annotated, hold at FF is +5.7 ps, from ``snap_data[22]`` to
+``u_snap_mgr.queue_data[0][22]``, the endpoint of release 1.0's worst hold
+path (+6.5 ps in R26). R29's +6.5 ps was timed with the 191 nets of the
+new flops unannotated. Every net, cell and clock buffer of this path and
+of the clock paths in its report is the same in both DEFs, wire for wire.
+The port budgets count from the register whose clock arrives at the mean
+arrival (the sign-off command's SDC procedure ``at_mean_arrival``), and
+the mean moved by +0.3 ps at SS and +0.2 ps at FF with the 74 new flops,
+so the reference register and its arrival differ from release 1.0's, as
+R35 shows. Setup at SS in func is +8.0 ps on the stall counter's carry
+chain, and the worst port path at SS is +21.1 ps, from ``lvl_valid`` to
+``u_cb_writer.beat[96]`` (release 1.0: +24.2 ps from ``snap_first``).
 
 =====================================================
 R33  Release run of release 1.1
@@ -253,14 +252,26 @@ byte, R31), after R32 had written the ECO's rows into
 ``runs/signoff.csv``, at commit 4af296b. Size, bench (13 of 13), placement
 and slack (45 of 45) passed, the slack with the worst setup of +24.2 ps at
 SS from ``snap_first`` and the worst hold of +6.5 ps at FF at
-``snap_data[22]``, as in R26. The record check and the constraint checks
-were still running when this record was written.
+``snap_data[22]``, as in R26, and so did exceptions, constrained and sdc.
+The run took 123 minutes and ended in SIGNOFF PARTIAL, since ``--only``
+left the other checks out. Its record check passed on release 1.0's rows:
+the 12 figures that these checks measure equal R24's record exactly.
+Power and wire length were not measured, because the power and routing
+checks were not run.
 
-The timing reports of R35 and R32 give the cause of the lower port
-margins of release 1.1. The port budgets count from the register whose
-clock arrives at the mean arrival, which the sign-off command's SDC helper
-picks at each corner. With the 74 new flops the mean moved, and another
-register took that place:
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1627 s
+   PASS  sdc          21 of 21 items passed, 7117 s
+   PASS  record       13 of 13 items passed, 0 s
+   figures: bench_cycles_per_16x16=72 synth_cells=1.1641e+05 die_area_um2=47537 core_area_um2=45557
+   cell_area_um2=21128 period_ns=0.709 setup_slack_ns=0.024243 hold_slack_ns=0.006543 ...
+
+The timing reports of R35 and R32 give the cause of the lower port margins
+of release 1.1. The port budgets count from the register whose clock
+arrives at the mean arrival, which the sign-off command's SDC procedure
+``at_mean_arrival`` picks at each corner. With the 74 new flops the mean
+moved, and another register took that place:
 
 ========  =========================================  =========================================
 Corner    Release 1.0 (R35)                          Release 1.1 (R32)

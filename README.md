@@ -121,7 +121,8 @@ patches to the RTL, the model and the bench; the ECO script, which
 rebuilds release 1.1 from release 1.0's database in a clean checkout; the
 frozen check with its keeps; the spares and their map; the views of
 release 1.1; the whole sign-off run with `--record` and the release run.
-Release 1.0 still builds unchanged (R31, R35).
+Release 1.0 still builds unchanged (R31), and its record check passes
+after the ECO's record on the figures of the checks that R35 ran.
 
 Open, with what stands in for each:
 
