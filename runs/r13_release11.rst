@@ -253,7 +253,7 @@ byte, R31), after R32 had written the ECO's rows into
 and slack (45 of 45) passed, the slack with the worst setup of +24.2 ps at
 SS from ``snap_first`` and the worst hold of +6.5 ps at FF at
 ``snap_data[22]``, as in R26, and so did exceptions, constrained and sdc.
-The run took 123 minutes and ended in SIGNOFF PARTIAL, since ``--only``
+The run took 119 minutes and ended in SIGNOFF PARTIAL, since ``--only``
 left the other checks out. Its record check passed on release 1.0's rows:
 the 12 figures that these checks measure equal R24's record exactly.
 Power and wire length were not measured, because the power and routing
