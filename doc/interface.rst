@@ -7,7 +7,7 @@
 Blackcap-RE Interface Specification
 =======================================
 
-:Revision: 1.1
+:Revision: 1.2
 
 ---------
 1  Ports
@@ -403,9 +403,10 @@ The fields behave as follows.
   high. PERF_LVL_STALL counts the ``clk_core`` cycles in which
   ``lvl_valid`` is high and ``lvl_ready`` is low. Both are 32-bit counters
   that wrap at 2^32.
-* A write of any value to PERF_RESULTS or PERF_LVL_STALL (WC) clears both
-  counters and changes nothing else. The cycles that a read returns and a
-  write clears are given in section 10.
+* A write of any value to PERF_RESULTS or PERF_LVL_STALL (WC) clears that
+  counter alone and changes nothing else, so the other counter counts on
+  (revision 1.2; in revision 1.1 either write clears both). The cycles
+  that a read returns and a write clears are given in section 10.
 
 All registers other than CORE_RST are in ``clk_core`` and are reached
 through the bridge. CTRL, STATUS, INIT, PERF_RESULTS and PERF_LVL_STALL
@@ -615,14 +616,22 @@ listed below. Where the order is free, no result depends on it.
 | in the cycle a new event   |                                                                |
 | sets the bit               |                                                                |
 +----------------------------+----------------------------------------------------------------+
-| write to PERF_RESULTS or   | both counters are cleared, and the event is counted after the  |
-| PERF_LVL_STALL and an      | clear. An event in the cycle before the request is cleared     |
-| event in the cycle of its  | with the others (section 10.2)                                 |
-| request                    |                                                                |
+| write to PERF_RESULTS and  | the counter is cleared, and the event is counted after the     |
+| a result taken in the      | clear. An event in the cycle before the request is cleared     |
+| cycle of its request       | with the others (section 10.2)                                 |
 +----------------------------+----------------------------------------------------------------+
-| read of PERF_RESULTS or    | the read returns the events of the cycles before the cycle of  |
-| PERF_LVL_STALL while       | its request. All 32 bits are taken in one cycle, so a read     |
-| events are counted         | never mixes two counts (section 10.2)                          |
+| write to PERF_LVL_STALL    | the counter is cleared, and the events of the cycle of the     |
+| and a stall in the cycle   | request and of the cycle before it are counted after the       |
+| of its request or the      | clear. An event two cycles before the request is cleared with  |
+| cycle before               | the others (section 10.2)                                      |
++----------------------------+----------------------------------------------------------------+
+| write to one counter and   | the other counter counts the event as if there were no write   |
+| an event of the other      |                                                                |
++----------------------------+----------------------------------------------------------------+
+| read of PERF_RESULTS or    | a read of PERF_RESULTS returns the events up to the cycle      |
+| PERF_LVL_STALL while       | before its request, and a read of PERF_LVL_STALL those up to   |
+| events are counted         | two cycles before it. All 32 bits are taken in one cycle, so a |
+|                            | read never mixes two counts (section 10.2)                     |
 +----------------------------+----------------------------------------------------------------+
 | first beat of a new packet | the current candidate is completed with zeros and flagged      |
 | before the current one is  | ``malformed``, and the new first beat waits for a descriptor   |
@@ -642,28 +651,32 @@ listed below. Where the order is free, no result depends on it.
 | mid-traffic                |                                                                |
 +----------------------------+----------------------------------------------------------------+
 
--------------------
-10  Revision 1.1
--------------------
+-------------------------
+10  Revisions 1.1 and 1.2
+-------------------------
 
 Revision 1.1 of this document describes release 1.1 of the block, which
 adds two read-only 32-bit counters to ``reg_bank``: PERF_RESULTS at 0x010
-and PERF_LVL_STALL at 0x014 (section 7). Ports, pins, clocks and SRAMs are
-unchanged, and so is every other register and behaviour. Release 1.0
-follows revision 1.0, which lacks both registers. The responses of the two
-releases to aligned 32-bit transfers outside the map of revision 1.0 are
-listed below.
+and PERF_LVL_STALL at 0x014 (section 7). Revision 1.2 describes release
+1.2, in which a clearing write clears only the counter at its own offset
+and PERF_LVL_STALL takes each event one cycle later than in release 1.1.
+Ports, pins, clocks and SRAMs are the same in all releases, and so is
+every other register and behaviour. Release 1.0 follows revision 1.0,
+which lacks both registers. The responses of the releases to aligned
+32-bit transfers outside the map of revision 1.0 are listed below.
 
 ================================  ============  ======================
-Offset                            Release 1.0   Release 1.1
+Offset                            Release 1.0   Releases 1.1 and 1.2
 ================================  ============  ======================
 0x010                             ERROR         PERF_RESULTS, OKAY
 0x014                             ERROR         PERF_LVL_STALL, OKAY
 0x018 to 0x0FC, 0x194 to 0xFFC    ERROR         ERROR
 ================================  ============  ======================
 
-ID reads 0x42435245 in both releases, so software tells them apart by the
-response to a read of 0x010.
+ID reads 0x42435245 in every release, so software tells release 1.0 from
+the others by the response to a read of 0x010. Releases 1.1 and 1.2 can be
+told apart by a write to 0x010, which clears PERF_LVL_STALL in release
+1.1 only.
 
 10.1  Events
 ~~~~~~~~~~~~
@@ -681,15 +694,28 @@ PERF_LVL_STALL    ``lvl_valid`` high and ``lvl_ready`` low
 
 Each event is first registered in a flop beside the registers of its port
 (``result_taken`` in ``res_arb``, ``lvl_stall`` in ``cb_writer``), so its
-pulse is high in cycle E + 1. ``reg_bank`` adds the pulse to its counter
-at the edge that ends cycle E + 1, as follows.
+pulse is high in cycle E + 1. In release 1.2 the stall pulse is registered
+once more in ``reg_bank`` (``lvl_stall_q``), where it is high in cycle
+E + 2. ``reg_bank`` adds each pulse to its counter at the edge that ends
+the cycle in which the pulse is high, as follows.
 
 ::
 
-    perf_x <= (perf_clear ? 0 : perf_x) + pulse_x
+    perf_results   <= (clear_results   ? 0 : perf_results)   + result_taken
+    perf_lvl_stall <= (clear_lvl_stall ? 0 : perf_lvl_stall) + lvl_stall_q
 
-``perf_clear`` is high in cycle R + 1 of a clearing write (section 10.2),
-so a clear and a pulse in the same cycle leave the counter at 1. A wrap
+The delay from an event to its count is given below. The event in cycle E
+is added at the edge that ends cycle D, and the cycles of reads and clears
+in section 10.2 follow from D.
+
+================  ============  ============
+Counter           Release 1.1   Release 1.2
+================  ============  ============
+PERF_RESULTS      D = E + 1     D = E + 1
+PERF_LVL_STALL    D = E + 1     D = E + 2
+================  ============  ============
+
+A clear and a pulse in the same cycle leave the counter at 1. A wrap
 takes 2^32 events, about 3 s of traffic at 1.41 GHz, which no testbench
 run reaches.
 
@@ -699,15 +725,28 @@ run reaches.
 A transfer through the bridge reaches ``reg_bank`` as a request that is
 high for one ``clk_core`` cycle (``req_valid`` in ``blackcap_re``), called
 cycle R below. ``reg_bank`` registers the request, decodes it in cycle
-R + 1 and answers in cycle R + 2 (section 7). The counts follow from that.
+R + 1 and answers in cycle R + 2 (section 7). A clearing write holds its
+clear (``clear_results`` or ``clear_lvl_stall``) high in cycle R + 1, and
+a read takes all 32 bits of the counter in cycle R + 1. The counts of
+release 1.2 follow from that and from the delays of section 10.1, and are
+listed below.
 
-* A read with its request in cycle R returns the number of events in the
-  cycles E <= R - 1 since the last clear or core reset. All 32 bits are
-  read from the counter in cycle R + 1.
-* A clearing write with its request in cycle R removes the events in the
-  cycles E <= R - 1. The event in cycle R, and every later one, is counted
-  after the clear. A read with its request in a later cycle R' therefore
-  returns the events in cycles R to R' - 1.
+=================================  ==================  ==================
+Access with its request in R       PERF_RESULTS        PERF_LVL_STALL
+=================================  ==================  ==================
+read of the counter returns        events E <= R - 1   events E <= R - 2
+write to the counter removes       events E <= R - 1   events E <= R - 2
+first event counted after that     E = R               E = R - 1
+write to the other counter         no effect           no effect
+=================================  ==================  ==================
+
+Each count is taken since the last clear of that counter or the last core
+reset. After a clear with its request in R, a read of PERF_RESULTS with
+its request in a later cycle R' returns the events in cycles R to R' - 1,
+and a read of PERF_LVL_STALL the events in cycles R - 1 to R' - 2.
+
+In release 1.1 both counters follow the PERF_RESULTS column, and a write
+to either offset clears both counters in cycle R + 1.
 
 Note that the number of cycles from the AHB address phase to cycle R is
 not fixed, because the request passes a two-flop synchronizer (section 7).
@@ -715,23 +754,31 @@ With both clocks free-running and no fabric edge within a few picoseconds
 of a ``clk_core`` edge, the bridge raises its request at the first
 ``clk_fab`` edge after the address phase, and cycle R begins at the third
 ``clk_core`` edge after that. Otherwise a read returns at least the events
-before the address phase and at most the events before the response, and
-a clearing write removes events within the same bounds.
+up to two cycles before the address phase and at most the events before
+the response, and a clearing write removes events within the same bounds.
 
 10.3  Resets
 ~~~~~~~~~~~~
 
-A core reset clears both counters and both event flops. The core is in
-reset in each cycle that ends at a ``clk_core`` edge from the first one
-after ``rst_core_n`` falls to the second one after it rises, both
-included. An event in cycle E is counted only if the core is out of reset
-in cycle E and in cycle E + 1. After a core reset the first event that can
-be counted is therefore in the cycle that ends at the third edge after
-``rst_core_n`` rises. The result that may be taken at the first edge after
-the assertion (section 8) is not counted. Note that ``lvl_ready`` can
-still be low in the cycles after the release, and a sender that holds
-``lvl_valid`` high then adds to PERF_LVL_STALL.
+A core reset clears both counters and the event flops ``result_taken``
+and ``lvl_stall``. The core is in reset in each cycle that ends at a
+``clk_core`` edge from the first one after ``rst_core_n`` falls to the
+second one after it rises, both included, so a core reset lasts at least
+two edges. ``lvl_stall_q`` of release 1.2 has no reset of its own. It
+takes ``lvl_stall``, which is low from the first edge of the reset, so it
+is low from the second edge on, and no event from before the reset
+reaches the counter.
+
+An event in cycle E is counted only if the core is out of reset in every
+cycle from E to D (section 10.1), that is in cycles E and E + 1 for
+PERF_RESULTS, and in cycles E to E + 2 for PERF_LVL_STALL in release 1.2.
+For both counters the first event that can be counted after a core reset
+is therefore in the cycle that ends at the third edge after ``rst_core_n``
+rises. The result that may be taken at the first edge after the assertion
+(section 8) is not counted. Note that ``lvl_ready`` can still be low in
+the cycles after the release, and a sender that holds ``lvl_valid`` high
+then adds to PERF_LVL_STALL.
 
 A fabric reset keeps both counters, as it keeps CTRL, STATUS and INIT, and
 events are counted through it. A clearing write that a fabric reset
-abandons may or may not have cleared them (section 8).
+abandons may or may not have cleared its counter (section 8).
