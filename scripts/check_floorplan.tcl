@@ -266,20 +266,78 @@ proc tied {inst pin} {
     return 0
 }
 
+# Used spares of a metal ECO, one line "name master function" each, as a
+# dict of name to master and function
+proc read_used_spares {path prefix} {
+    if {$prefix eq ""} {
+        error "SPARE_USED is set but SPARE_PREFIX is empty"
+    }
+    if {[catch {open $path} file]} {
+        error "cannot read the used spares $path: $file"
+    }
+    set lines [split [read $file] \n]
+    close $file
+
+    set masters [dict create]
+    foreach inst [[block] getInsts] {
+        set name [plain_name $inst]
+        if {[string match $prefix* $name]} {
+            dict set masters $name [[$inst getMaster] getName]
+        }
+    }
+
+    set used [dict create]
+    set first [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        set text [string trim $line]
+        if {$text eq "" || [string index $text 0] eq "#"} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([A-Za-z0-9_]+)\s+([A-Za-z_][A-Za-z0-9_]*)$} $text -> name master function]} {
+            error "unparsed line $number in $path: $text"
+        }
+        set where "$path line $number"
+        if {[dict exists $first $name]} {
+            error "$where names $name again, first named on line [dict get $first $name]"
+        }
+        if {![string match $prefix* $name]} {
+            error "$where names $name, which lacks the spare prefix $prefix"
+        }
+        if {![dict exists $masters $name]} {
+            error "$where names $name, which is not in the layout"
+        }
+        if {[dict get $masters $name] ne $master} {
+            error "$where gives $name as $master, the layout has [dict get $masters $name]"
+        }
+        dict set first $name $number
+        dict set used $name [list $master $function]
+    }
+    return $used
+}
+
 # Each chain runs from scan_in[k] to scan_out[k] in one clock domain and
 # ends on no first synchronizer stage; together they hold every scan flop.
 # Spare flops (SPARE_PREFIX) stay off the chains with their clock, data
-# and scan pins tied, so that the prefix hides no working flop.
-proc chain_report {} {
+# and scan pins tied, so that the prefix hides no working flop. A spare
+# named in the used spares is an ordinary scan flop.
+proc chain_report {used} {
     set prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
     set flops 0
     set spares {}
+    set used_flops {}
     set loose {}
     foreach inst [[block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} {
             continue
         }
         if {$prefix eq "" || ![string match $prefix* [$inst getName]]} {
+            incr flops
+            continue
+        }
+        if {[dict exists $used [plain_name $inst]]} {
+            lappend used_flops $inst
             incr flops
             continue
         }
@@ -302,6 +360,7 @@ proc chain_report {} {
 
     set problems {}
     set seen 0
+    set chained {}
     for {set chain 0} {$chain < [llength $expected]} {incr chain} {
         set net [[[block] findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] getNet]
         set out "$::env(SCAN_OUT_PORT)\[$chain\]"
@@ -320,6 +379,9 @@ proc chain_report {} {
             if {$next in $spares} {
                 lappend problems "chain $chain holds the spare flop [$next getName]"
             }
+            if {$next in $used_flops} {
+                lappend chained $next
+            }
             lappend domains [domain_of $next]
             set last $next
             set net [pin_net $next QN]
@@ -337,18 +399,38 @@ proc chain_report {} {
     if {$seen != $flops} {
         lappend problems "chains hold $seen of $flops scan flops"
     }
+    set unchained {}
+    foreach inst $used_flops {
+        if {$inst ni $chained} {
+            lappend unchained [plain_name $inst]
+        }
+    }
+    if {[llength $unchained] > 0} {
+        lappend problems "[llength $unchained] used spare flops are in no chain, such as [lindex [lsort $unchained] 0]"
+    }
     if {[llength $loose] > 0} {
         lappend problems "[llength $loose] pins of spare flops are not tied, such as [lindex $loose 0]"
     }
-    return [list [llength $expected] $seen [llength $spares] $problems]
+    return [list [llength $expected] $seen [llength [lsort -unique $chained]] [llength $spares] $problems]
 }
 
 if {$::env(SCAN_STITCHED)} {
-    lassign [chain_report] chains seen spares problems
-    check chains [expr {[llength $problems] == 0}] \
-        "$chains chains, $seen flops[expr {$spares > 0 ? ", $spares spare flops left out" : ""}]"
-    foreach line [lrange $problems 0 19] {
-        puts "     $line"
+    set used [dict create]
+    set used_note ""
+    set used_path [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+    set prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+    if {$used_path ne "" && [catch {read_used_spares $used_path $prefix} used]} {
+        check chains 0 "not checked: $used"
+    } else {
+        lassign [chain_report $used] chains seen used_chained spares problems
+        if {$used_path ne ""} {
+            set used_note ", $used_chained used spare flops chained"
+        }
+        check chains [expr {[llength $problems] == 0}] \
+            "$chains chains, $seen flops$used_note[expr {$spares > 0 ? ", $spares spare flops left out" : ""}]"
+        foreach line [lrange $problems 0 19] {
+            puts "     $line"
+        }
     }
 } else {
     puts [format "%-4s %-12s %s" NOTE chains "not stitched yet (SCAN_STITCHED = 0), not checked"]

@@ -271,25 +271,70 @@ def trace_chains(netlist, outputs, count, tracer=None):
 # hide a working flop that lost its place in a chain.
 TIED_PINS = ("CLK", "D", "SE", "SI")
 
+# Spares that a metal ECO put to use keep their prefixed names. The ECO
+# lists them in a file of lines "name master function", and only the
+# spares not in it are left out of the chains.
+USED_LINE = re.compile(r"^(\S+)\s+([A-Za-z0-9_]+)\s+([A-Za-z_][A-Za-z0-9_]*)$")
 
-def scan_flops(netlist, prefix):
+
+def read_used_spares(path, netlist, prefix):
+    if not prefix:
+        raise ValueError("SPARE_USED is set but SPARE_PREFIX is empty")
+    try:
+        with open(path) as f:
+            lines = f.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise ValueError("cannot read the used spares %s: %s" % (path, error))
+    cells = {plain(inst): cell for inst, cell in netlist.cells.items()}
+    used = {}
+    first = {}
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = USED_LINE.match(text)
+        if match is None:
+            raise ValueError("unparsed line %d in %s: %s" % (number, path, text))
+        name, master, function = match.groups()
+        where = "%s line %d" % (path, number)
+        if name in first:
+            raise ValueError("%s names %s again, first named on line %d" % (where, name, first[name]))
+        if not name.startswith(prefix):
+            raise ValueError("%s names %s, which lacks the spare prefix %s" % (where, name, prefix))
+        if name not in cells:
+            raise ValueError("%s names %s, which is not in the netlist" % (where, name))
+        if cells[name] != master:
+            raise ValueError("%s gives %s as %s, the netlist has %s" % (where, name, master, cells[name]))
+        first[name] = number
+        used[name] = (master, function)
+    return used
+
+
+def scan_flops(netlist, prefix, used=None):
     flops = set()
     spares = set()
     for inst, cell in netlist.cells.items():
         if cell.startswith("SDF"):
-            if prefix and plain(inst).startswith(prefix):
+            if prefix and plain(inst).startswith(prefix) and plain(inst) not in (used or {}):
                 spares.add(inst)
             else:
                 flops.add(inst)
     return flops, spares
 
 
-def chain_problems(tracer, flops, spares, chained, complete=True):
+def used_spare_flops(flops, used):
+    return {inst for inst in flops if plain(inst) in (used or {})}
+
+
+def chain_problems(tracer, flops, spares, chained, complete=True, used=()):
     problems = []
     if len(chained) != len(set(chained)):
         problems.append("%d flops sit in more than one chain" % (len(chained) - len(set(chained))))
     if complete and flops - set(chained):
         problems.append("%d scan flops are in no chain" % len(flops - set(chained)))
+    unchained = sorted(plain(inst) for inst in set(used) - set(chained))
+    if complete and unchained:
+        problems.append("%d used spare flops are in no chain, such as %s" % (len(unchained), unchained[0]))
     if spares & set(chained):
         problems.append("%d spare flops sit in a chain" % len(spares & set(chained)))
     loose = []
@@ -433,13 +478,27 @@ def main():
     if report is not None:
         compare_report(report, chains, problems, count)
 
-    flops, spares = scan_flops(netlist, os.environ.get("SPARE_PREFIX", ""))
+    # Spares
+    prefix = os.environ.get("SPARE_PREFIX", "")
+    used = None
+    if os.environ.get("SPARE_USED"):
+        try:
+            used = read_used_spares(os.environ["SPARE_USED"], netlist, prefix)
+        except ValueError as error:
+            print("FAIL %s" % error)
+            return 1
+    flops, spares = scan_flops(netlist, prefix, used)
+    used_flops = used_spare_flops(flops, used)
     chained = [inst for chain in chains.values() for inst in chain["flops"]]
-    general = chain_problems(tracer, flops, spares, chained, len(chains) == count)
+    general = chain_problems(tracer, flops, spares, chained, len(chains) == count, used_flops)
+    spare_note = ""
+    if used is not None:
+        spare_note += ", %d used spare flops chained" % len(used_flops & set(chained))
+    if spares:
+        spare_note += ", %d spare flops left out" % len(spares)
     traced = time.time()
     print("scan: traced %d chains, %d of %d scan flops, in %.0f s%s"
-          % (len(chains), len(set(chained)), len(flops), traced - started,
-             ", %d spare flops left out" % len(spares) if spares else ""))
+          % (len(chains), len(set(chained)), len(flops), traced - started, spare_note))
 
     # Chain table, from the report where one is given
     expected = report if report is not None else chains
@@ -499,8 +558,8 @@ def main():
     for problem in general:
         print("FAIL %s" % problem)
 
-    summary = "%d chains, %d flops, %s%s shifts, trace %.0f s, simulation %.0f s" % (
-        count, len(set(chained)), "%d spare flops left out, " % len(spares) if spares else "",
+    summary = "%d chains, %d flops%s, %s shifts, trace %.0f s, simulation %.0f s" % (
+        count, len(set(chained)), spare_note,
         shifts if shifts is not None else "no", traced - started, finished - traced)
     if failed or general:
         print("FAIL scan shift on %s: %d of %d chains failed%s (%s; log %s)"

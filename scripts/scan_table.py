@@ -57,9 +57,19 @@ def main():
     if report is not None:
         scan_shift.compare_report(report, chains, problems, count)
 
-    flops, spares = scan_shift.scan_flops(netlist, os.environ.get("SPARE_PREFIX", ""))
+    # Spares
+    prefix = os.environ.get("SPARE_PREFIX", "")
+    used = None
+    if os.environ.get("SPARE_USED"):
+        try:
+            used = scan_shift.read_used_spares(os.environ["SPARE_USED"], netlist, prefix)
+        except ValueError as error:
+            print("FAIL %s" % error)
+            return 1
+    flops, spares = scan_shift.scan_flops(netlist, prefix, used)
+    used_flops = scan_shift.used_spare_flops(flops, used)
     chained = [inst for chain in chains.values() for inst in chain["flops"]]
-    for problem in scan_shift.chain_problems(tracer, flops, spares, chained):
+    for problem in scan_shift.chain_problems(tracer, flops, spares, chained, used=used_flops):
         problems.setdefault("all", []).append(problem)
     for index in range(count):
         if index in chains and chains[index]["length"] == 0:
@@ -85,13 +95,19 @@ def main():
         f.write("# of what entered scan_in. First is the flop next to scan_in, last the one next to scan_out.\n")
         f.write("# %d chains, %d flops: %s\n" % (count, len(chained), ", ".join(
             "%d on %s" % (sum(int(row[4]) for row in rows if row[1] == clock), clock) for clock in clocks)))
+        if used is not None:
+            f.write("# %d used spare flops (%s*) are chained as ordinary scan flops.\n" % (len(used_flops), prefix))
         if spares:
             f.write("# %d spare flops (%s*) are on no chain, with clock, data and scan pins tied.\n"
                     % (len(spares), os.environ["SPARE_PREFIX"]))
         for row in [header] + rows:
             f.write("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[-1] + "\n")
-    print("PASS scan table %s: %d chains, %d flops%s"
-          % (args.out, count, len(chained), ", %d spare flops left out" % len(spares) if spares else ""))
+    spare_note = ""
+    if used is not None:
+        spare_note += ", %d used spare flops chained" % len(used_flops)
+    if spares:
+        spare_note += ", %d spare flops left out" % len(spares)
+    print("PASS scan table %s: %d chains, %d flops%s" % (args.out, count, len(chained), spare_note))
     return 0
 
 
