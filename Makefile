@@ -85,6 +85,7 @@ count: $(BUILD)/count/units.txt
 
 -include flow/layout.mk
 -include flow/eco.mk
+-include flow/metal.mk
 
 # ----------------------------------------------------------------------
 # Pin table of the integration notes
@@ -134,7 +135,7 @@ own-checks: proof xprop xprop-final scan-shift equiv check-floorplan check-colum
 # ----------------------------------------------------------------------
 
 test: tables-check model-check proof bench xprop early final xprop-final scan-shift equiv check-floorplan \
-      check-columns route-check clock-report check-vt eco-test
+      check-columns route-check clock-report check-vt eco-test metal-test
 
 clean:
 	rm -rf $(BUILD)/*

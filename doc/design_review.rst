@@ -420,3 +420,66 @@ The findings are listed below in the same form as those of section 1.
 The review also noted that the number of spare cells must be set from the
 placed utilization of the routed database of release 1.0, not from the
 62.81% at floorplan.
+
+------------------------------
+3  Release 1.2 metal-only ECO
+------------------------------
+
+Release 1.2 changes the two counters in metal alone, with the spare cells
+of release 1.1 (Blackcap-RE Specification, section 10). Its plan was
+reviewed in the same way, against the requirements, the revision 1.1
+interface text, the RTL patch of release 1.1, the spare map and the rules
+of the sign-off command for frozen layouts, equivalence and DRC windows.
+
+The findings are listed below in the same form as those of section 1.
+
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| ID     | Failing case                    | Severity | Fix                          | Covered by                   |
++========+=================================+==========+==============================+==============================+
+| M-1    | About 22,700 of the 29,790      | high     | A used spare flop joins only | the sign-off equiv check     |
+|        | flops sit behind clock gates,   |          | an ungated ``clk_core``      | (clocks and registers) and   |
+|        | and lane 3's context columns    |          | leaf, traced to the clock    | the gate-level bench run     |
+|        | fill the channel around the     |          | pin through buffers alone,   | ``idle_stall`` of the        |
+|        | register bank, so the nearest   |          | and is stitched into the     | gatesim check, which stalls  |
+|        | leaf may be a context gate's    |          | chain of a flop on that leaf | the level stream while all   |
+|        | output. The spare would catch a |          | (Blackcap-RE Specification,  | four lanes are idle, on the  |
+|        | stall while that gate is open   |          | section 10.3).               | final netlist.               |
+|        | and hold it while the gate is   |          |                              |                              |
+|        | closed, and the counter would   |          |                              |                              |
+|        | add 1 at every edge.            |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| M-2    | A stall in cycle R - 1 reaches  | medium   | The specification states the | the bench, with events in    |
+|        | the counter in R + 1, the cycle |          | cycles of each counter for   | cycles R - 2 to R + 1 around |
+|        | of the clear, so it is counted  |          | reads, clearing writes and   | writes to each offset and a  |
+|        | after the clear, and a read in  |          | resets (Blackcap-RE          | core reset with events in    |
+|        | R returns stall events up to    |          | Interface Specification,     | its last cycles, against the |
+|        | R - 2 but result events up to   |          | section 10). The RTL writes  | model, and the registers     |
+|        | R - 1. SDFHx1 has no reset pin  |          | ``lvl_stall_q`` without a    | item of the sign-off equiv   |
+|        | and only QN, so a register with |          | reset and with the pulse's   | and rtl checks.              |
+|        | a core reset differs from the   |          | true polarity.               |                              |
+|        | spare and equivalence fails.    |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| M-3    | The nearest-spare script prints | medium   | One assignment pass for the  | the ECO's report, which      |
+|        | one spare of each kind from the |          | whole change reads the used  | lists each used spare once   |
+|        | DEF and the prefix and skips no |          | flags of the spare map,      | with the next two candidates |
+|        | used spare. The two counters    |          | checks that the database     | of its kind, the spare map   |
+|        | sit together, so both clear     |          | agrees, takes the nearest    | of release 1.2, the sign-off |
+|        | gates get the same spare and    |          | free spare of each kind for  | equiv check and the frozen   |
+|        | the second connection takes it  |          | each function and stops if a | check.                       |
+|        | from the first.                 |          | spare would be given twice.  |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+| M-4    | Each seed of the DRC check      | medium   | Four further seeds, two at a | ``scripts/drc_windows.py``   |
+|        | draws about 100 of the 496      |          | time, and then the changed   | over the run folders, with   |
+|        | windows, weighted to busy ones, |          | windows still undrawn are    | the counts of changed and    |
+|        | and the new windows per seed    |          | counted and listed in the    | drawn windows in the run     |
+|        | fell from 100 to 31 in R34, so  |          | README's open items.         | record.                      |
+|        | a loop until every changed      |          |                              |                              |
+|        | window is drawn has no bound.   |          |                              |                              |
++--------+---------------------------------+----------+------------------------------+------------------------------+
+
+The review also noted that the margin targets of release 1.2 are set at
++22.0 ps of setup and +5.0 ps of hold rather than at release 1.1's own
+figures, because the sign-off constraints pick their reference register
+at the mean clock arrival, which moved by 0.7 to 1.0 ps in release 1.1.
+The run record names the reference register before and after. The
+``lvl_valid`` tap can only move along the port's nets, not leave them.

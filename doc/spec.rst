@@ -1265,8 +1265,123 @@ scan chain table therefore leave out every cell whose name starts with
 must still be on a chain, so a flop taken off its chain fails the checks
 as before.
 
+-----------------
+10  Release 1.2
+-----------------
+
+Release 1.2 changes the two performance counters of release 1.1 in metal
+alone. Its base layers, cells, floorplan, pins, clocks, constraints and
+targets are those of release 1.1. The register behaviour is given in the
+Blackcap-RE Interface Specification, revision 1.2, section 10.
+
+10.1  Counters
+~~~~~~~~~~~~~~
+
+A clearing write clears only the counter at its own offset, so firmware
+can sample one counter while the other counts on. The stall pulse of
+``cb_writer`` is registered once more in ``reg_bank``, beside the counter,
+so that its 210 um wire from the west edge ends at a flop instead of at the
+carry-in of the 32-bit increment. That carry path was the worst setup path
+of release 1.1 (+8.0 ps at SS in run R32). PERF_LVL_STALL then takes each
+event one cycle later than PERF_RESULTS. The register changes are listed
+below.
+
+===============  ====================  ====  =======================================================================
+Module           Register              Bits  Next state
+===============  ====================  ====  =======================================================================
+``reg_bank``     ``lvl_stall_q``       1     ``lvl_stall``, no reset
+``reg_bank``     ``perf_results``      32    ``clear_results ? result_taken : perf_results + result_taken``
+``reg_bank``     ``perf_lvl_stall``    32    ``clear_lvl_stall ? lvl_stall_q : perf_lvl_stall + lvl_stall_q``
+===============  ====================  ====  =======================================================================
+
+``clear_results`` and ``clear_lvl_stall`` are ``access & access_write``
+with the select of their own offset. ``lvl_stall_q`` has no reset because
+the spare flop that holds it has no reset pin. A core reset lasts at least
+two ``clk_core`` edges, and ``lvl_stall`` is low from the first of them, so
+``lvl_stall_q`` is low from the second and the first event that can be
+counted after a reset is unchanged. The register is written with the
+pulse's true polarity. The spare flop has only a QN output, so it takes
+``lvl_stall`` through a spare inverter and its QN gives the counter's gates
+the complement that they took before.
+
+10.2  Metal-only ECO on the release 1.1 database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources, patches, scripts and sign-off configurations of releases 1.0
+and 1.1 stay as they are, so that make rebuilds both databases. The RTL,
+model and testbench changes of revision 1.2 are patches in ``eco/1.2``,
+applied on top of those of release 1.1 to a copy of the sources. The copy
+is synthesized only as the reference of the equivalence check.
+
+The ECO is a script on the routed database of release 1.1. It adds,
+removes, resizes and moves no cell. Every gate and flop that the change
+needs is a spare of release 1.1, used where it stands, and only wires and
+vias change. The script finds the nets of release 1.1 from the registers
+(``access``, ``access_write``, the read selects, the counters and the
+pulse flop) and stops if the gates around them are not the expected ones.
+It times the places of the ``lvl_valid`` tap on extracted wires and takes
+the best, assigns the spares of the whole change in one pass, rewires them
+and routes the touched nets. The clear of release 1.1 becomes the clear of
+PERF_RESULTS alone, by moving one input of its gate to the PERF_RESULTS
+select. PERF_LVL_STALL gets a clear of its own from spares.
+
+The new clear of bits 1 to 31 is ``!(access & access_write & select |
+reset)``. It is built from one OA21 a group of up to seven counter gates,
+as ``(!write_strobe | !select) & !reset``, with an inverter of the write
+strobe and one of the reset beside each OA21. The spares are x1 and x2 RVT
+cells, so a single gate for all 34 counter gates, or a chain of gates in
+front of them, missed setup at SS by up to 270 ps on the routed wires.
+
+The router routes the new nets on M2 to M4 and reroutes the touched nets
+on the layers that they used. It also moves neighbours to make way, on
+every signal layer, and holds no net that is marked dont_touch. The
+layout therefore keeps M8, M9 and the vias above M7 exactly, and a real
+metal revision would cut M1 to M7 and V1 to V6. The frozen table of the
+ECO's sign-off configuration names the kept layers, and its except list
+holds only the used spare flop, which joins the clock tree.
+
+10.3  Used spares
+~~~~~~~~~~~~~~~~~
+
+The ECO uses 23 of the 616 spares of release 1.1, all where they stand,
+and the 56 tie cells stay. The spare map of release 1.2 names the function
+of each used spare, and the scan checks and the scan chain table tell used
+spares from unused ones by that map. A used spare flop is an ordinary scan
+flop on a chain and on the clock tree. The used spares are counted below.
+
+==========  ====  ====================================================
+Master      Used  Function
+==========  ====  ====================================================
+SDFHx1      1     ``lvl_stall_q``
+INVx1       13    ``lvl_stall`` to the flop's D, write strobe and reset
+                  beside each OA21, the true-polarity group
+OA21x2      5     new clear of bits 1 to 31, a group each
+BUFx2       3     QN of ``lvl_stall_q`` to bits 0 and 1 and the scan
+                  path, the select's QN to the new gates, the delay of
+                  the ``lvl_valid`` event
+NOR2x1      1     new clear of bit 0
+==========  ====  ====================================================
+
+The spare flop joins the earliest ungated ``clk_core`` leaf among the
+flops within 40 um, since it launches the carry into bits 1 to 31. It is
+stitched into the chain in front of a flop of that leaf, through the
+buffer that serves bits 0 and 1.
+
+10.4  The lvl_valid tap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The event flop ``lvl_stall`` takes ``lvl_valid`` from a buffer on the
+port's nets. In release 1.1 that buffer sat on the output of the port's
+hold cell, whose weak drive it slowed. The nets from the pin to the first
+gate are the candidates: the port net, the input buffer's output and the
+hold cell's output. Each is routed and timed on extracted wires, and the
+tap moves to the one where the port's setup is best. That is the input
+buffer's output, ahead of the hold cell, so the event flop's own path
+loses the hold cell, and a spare buffer in front of its gate restores its
+hold.
+
 ----------------
-10  References
+11  References
 ----------------
 
 * ITU-T H.266 | ISO/IEC 23090-3, Versatile Video Coding.
