@@ -774,7 +774,9 @@ cycle from E to D (section 10.1), that is in cycles E and E + 1 for
 PERF_RESULTS, and in cycles E to E + 2 for PERF_LVL_STALL in release 1.2.
 For both counters the first event that can be counted after a core reset
 is therefore in the cycle that ends at the third edge after ``rst_core_n``
-rises. The result that may be taken at the first edge after the assertion
+rises. In test mode the reset synchronizer is bypassed, so a core reset
+can last a single edge, which does not flush ``lvl_stall_q``. A stall in
+the cycle before such a reset is then counted after it. The result that may be taken at the first edge after the assertion
 (section 8) is not counted. Note that ``lvl_ready`` can still be low in
 the cycles after the release, and a sender that holds ``lvl_valid`` high
 then adds to PERF_LVL_STALL.
