@@ -15,12 +15,13 @@ import sys
 path = sys.argv[1]
 text = open(path).read()
 start = text.index('\nNETS ')
-match = re.compile(r'\+ ROUTED (M\d) \( (\d+) (\d+) ', re.M).search(text, start)
+pattern = re.compile(r'^(\s*)\+ ROUTED M\d \( (\d+) (\d+) \) \( (?:\d+|\*) (?:\d+|\*) \)[^\n]*\n', re.M)
+match = pattern.search(text, start)
 if not match:
-    print(f"add_upper_wire: no routed net in {path}", file=sys.stderr)
+    print(f"add_upper_wire: no routed net that starts with a plain segment in {path}", file=sys.stderr)
     sys.exit(1)
 x, y = int(match.group(2)), int(match.group(3))
-added = f"+ ROUTED M8 ( {x} {y} ) ( {x + 400} * )\n      NEW {match.group(1)} ( {x} {y} ) "
-text = text[:match.start()] + added + text[match.end():]
+added = f"{match.group(1)}NEW M8 ( {x} {y} ) ( {x + 400} * )\n"
+text = text[:match.end()] + added + text[match.end():]
 open(path, 'w').write(text)
 print(f"add_upper_wire: M8 segment at ({x}, {y}) added in {path}")
