@@ -241,7 +241,7 @@ metal-views-commit: metal-views
 # floorplan and scan checks, and its bench. Coverage, mutants,
 # equivalence and the views are left to make metal-signoff.
 .PHONY: metal-test metal-signoff
-metal-test: metal-gds metal-frozen-check metal-route-check metal-check-floorplan metal-check-columns metal-check-vt \
+metal-test: metal-src metal-gds metal-frozen-check metal-route-check metal-check-floorplan metal-check-columns metal-check-vt \
             metal-scan-shift
 	signoff run $(METAL_CFG) --only lock,design,bench --out $(METAL_DIR)/signoff/ci
 
@@ -249,7 +249,7 @@ metal-test: metal-gds metal-frozen-check metal-route-check metal-check-floorplan
 # the metal ECO on that, the views of release 1.2, its whole sign-off run
 # and the own checks. The equivalence step is expected to end without an
 # answer, as in release 1.1, so the own checks run with -k.
-metal-signoff: metal-views metal-frozen-check
+metal-signoff: metal-views metal-frozen-check metal-synth
 	signoff run $(METAL_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(METAL_DIR)/signoff/full; \
 	status=$$?; \
 	$(MAKE) -k metal-own-checks || status=1; \

@@ -87,6 +87,14 @@ without fill, in um2.
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 | R36  | 72b1a8e    | clock     |      |      |      |          |      |        | r13_release11.rst             |
 +------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R37  | b0acf4a    | metal ECO | +2.8 | 0    | +8.5 |          | 0    | 21260  | r14_release12.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R38  | b0acf4a    | sign-off  | +19.4| 0    | +5.5 |          |      |        | r14_release12.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R39  | b0acf4a    | DRC       |      |      |      |          | 0    |        | r14_release12.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
+| R40  | 76230b0    | sign-off  | +19.4| 0    | +5.5 |          | 0    | 21260  | r14_release12.rst             |
++------+------------+-----------+------+------+------+----------+------+--------+-------------------------------+
 
 Synthesis WNS is the synthesis tool's estimate with wires. Placement WNS is
 after placement repair with ideal clocks; 0 means met (worst slack +16 ps in

@@ -23,6 +23,32 @@ Release 1.1 keeps this layout and adds its ECO cells and spares in free
 sites, drawn in [doc/layout_eco.png](doc/layout_eco.png) by
 `make eco-image`.
 
+## Release 1.2 (in progress)
+
+Release 1.2 is a metal-only ECO on release 1.1's routed layout, built from
+release 1.1's spare cells where they stand: a clearing write clears only
+the counter at its own offset, and the stall pulse is registered once more
+beside its counter (Blackcap-RE Interface Specification, revision 1.2,
+section 10; Blackcap-RE Specification, section 10). `make metal` builds it
+from release 1.1's `build/eco/layout/3_final.odb`, `make metal-views` its
+views (committed in [views/1.2](views/1.2)), and `make metal-signoff` runs
+the whole sign-off of `signoff/blackcap_re_metal.toml` and the own checks.
+It is not signed off yet. The records are "R37" to "R40" in runs/.
+
+Measured so far on the layout of commit b0acf4a (equal byte for byte in a
+clean clone of 76230b0): 0 cells added, removed, resized or moved, 23
+spares used, 215 nets rerouted, M8, M9 and the vias above M7 unchanged;
+frozen, faults, equiv, slack, clocks, drc, lvs and routing pass (R38,
+R40). Setup at SS in func is +19.4 ps (the spare flop to
+`perf_lvl_stall[31]`), hold at FF +5.5 ps, `lvl_valid`'s worst setup
++25.5 ps. Open: the whole sign-off of R40 failed because a clean build
+made no revision 1.2 copy (fixed in the Makefile, not yet rerun), so no
+figure is recorded and the release run is not made; setup misses the
++22.0 ps target (the RVT spare flop's 115 ps clock-to-QN on the
+unchanged carry chain, and `snap_first` at +21.9 ps after the port
+budgets' reference register moved, R37, R38); 21 of 47 windows crossed
+by a changed wire were not drawn by DRC (R39).
+
 ## Release 1.1
 
 **Release 1.1 is commit 4af296b.** It is release 1.0's routed layout with a
