@@ -220,11 +220,13 @@ yet.
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | RR-7   | With two result entries in a    | medium   | Only the older result of     | ``latency``, with the RTL    |
 |        | lane, the second result of a    |          | each lane takes part in the  | assertion                    |
-|        | lane (for example a             |          | order. The second joins when |                              |
-|        | ``no_start`` right after a      |          | the first has been taken, so |                              |
-|        | costed candidate) went ahead of |          | at most ``LANES - 1``        |                              |
-|        | a result of another lane, which |          | results go ahead of any      |                              |
-|        | could then exceed 12 cycles.    |          | result.                      |                              |
+|        | lane (for example a             |          | order. The second joins      |                              |
+|        | ``no_start`` right after a      |          | after the first has moved    |                              |
+|        | costed candidate) went ahead of |          | into the output register     |                              |
+|        | a result of another lane, which |          | (Interface Specification,    |                              |
+|        | could then exceed 12 cycles.    |          | section 5), so at most       |                              |
+|        |                                 |          | ``LANES - 1`` results go     |                              |
+|        |                                 |          | ahead of any result.         |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
 | RR-8   | A first beat arrives before the | medium   | Defined as built. The        | writer unit bench, truncated |
 |        | current packet is complete, and |          | current candidate is         | packets. The case with no    |

@@ -182,7 +182,9 @@ Both modes add a setup uncertainty of 21 ps on ``clk_core`` and 75 ps on
 ``rst_core_n`` resets the core domain and ``rst_fab_n`` the fabric
 domain. Each is active low, asserted asynchronously and released through a
 two-flop synchronizer in its own domain, so the chip may drive either
-from any source without aligning its release to a clock. In the func mode
+from any source without aligning its release to a clock. ``rst_fab_n``
+must meet the minimum low time of the Blackcap-RE Interface
+Specification, section 8. In the func mode
 the constraints bound only the wire from the pin to its synchronizer, to
 one period of its clock. In the shift mode the reset pins are timed as
 data, with the tester's budget of section 8.
@@ -196,15 +198,13 @@ Specification gives each reset alone and sets no order between them, and
 since each acts on its own domain the two may be released in either order.
 
 While a reset is asserted, no port accepts a transfer for the logic behind
-it. After the release of a core reset the ready outputs rise no earlier
-than the second edge of ``clk_core``, and ``desc_ready`` and
-``snap_ready`` are high by the third. A transfer through the bridge completes from the tenth edge
-of ``clk_fab`` after the release, and may end with ERROR before it. The
-register bank is cleared by the reset, so a descriptor that starts from the
-init set returns ``no_start`` until software has written INIT and set
-``CTRL.init_valid``. The behaviour of every port during and after each
-reset is given in the Blackcap-RE Interface Specification, section 8, and
-what each reset clears in the Blackcap-RE Specification, section 4.2.
+it. The register bank is cleared by a core reset, so a descriptor that
+starts from the init set returns ``no_start`` until software has written
+INIT and set ``CTRL.init_valid``. The behaviour of every port during and
+after each reset, with the edges at which the ready outputs rise and from
+which a transfer through the bridge completes, is given in the Blackcap-RE
+Interface Specification, section 8, and what each reset clears in the
+Blackcap-RE Specification, section 4.2.
 
 ----------
 6  Power

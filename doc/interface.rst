@@ -113,7 +113,9 @@ The streams have the following limits on rate.
   These conditions hold back a descriptor that asks for no slot as well,
   so that every result depends on the order of acceptance alone. They
   clear once the candidates already accepted have loaded or stored, which
-  needs no further descriptor.
+  needs no further descriptor but needs their level packets. A sender must
+  therefore not hold back the packet of an accepted descriptor until
+  ``desc_ready`` rises.
 * ``snap_ready`` is low while no committed buffer is free (section 6.2).
   While a lane loads from the committed SRAM, the snapshot port takes at
   most one beat in two cycles.
@@ -217,8 +219,9 @@ Bits     Field           Meaning
 =======  ==============  =============================================================
 
 The cost follows the Blackcap-RE Specification, section 2, for a candidate
-with a valid start set. The special cases are listed below, and
-``no_start`` takes precedence over all others.
+with a valid start set. The special cases are listed below. Where
+``no_start`` is set, it alone sets the cost and the end set, and a packet
+cut short is flagged ``malformed`` as well.
 
 +---------------------------+-------------------+---------------------------------------------+
 | Case                      | Flags             | Cost and end set                            |
@@ -248,10 +251,13 @@ that complete in the same cycle leave in rotating lane order. The receiver
 must match results to descriptors by tag.
 
 Each lane holds up to two finished results. Only the older of the two takes
-part in the order of completion, and the second joins it when the first has
-been taken. A result that has joined the order therefore waits behind at
-most ``LANES - 1`` others, which keeps the latency within the limit given
-in the Blackcap-RE Specification, section 3.3.
+part in the order of completion. The second joins it as a result completed
+in the cycle after the first has moved into the output register on
+``res_data``, so it goes behind every result already waiting, and in
+rotating lane order with the others completed in that cycle. A result that
+has joined the order therefore waits behind at most ``LANES - 1`` others,
+which keeps the latency within the limit given in the Blackcap-RE
+Specification, section 3.3.
 
 ----------------
 6  Start sets
@@ -389,15 +395,16 @@ The fields behave as follows.
 * ``init_valid`` makes the init set valid for descriptors accepted after
   the write takes effect (section 6.1).
 * ``init_in_use`` is 1 while an accepted candidate bound to the init set
-  has not completed its load.
+  has not completed its load. A 4x4 descriptor is bound to no start set and
+  never counts in ``init_in_use``.
 * ``committed_valid`` is 1 once a snapshot has taken effect since the last
   core reset, and ``generation`` is the current generation count.
 * ``core_reset_seen`` is set by each core reset and is 1 after a fabric
   reset. It is served in the fabric domain, so it can be read while the
   core is in reset.
-* In INIT, bit 7 of each byte reads 0. Word 36 holds only context 144 in
-  byte 0, and its other bytes read 0. Writes to these bits, and to
-  read-only fields, are ignored.
+* Bits that the table does not list read 0, including bit 7 of each INIT
+  byte. INIT word 36 holds only context 144, in byte 0, and its other bytes
+  read 0. Writes to all these bits, and to read-only fields, are ignored.
 * PERF_RESULTS counts the results taken at the result port, one at each
   ``clk_core`` edge at which ``res_valid`` and ``res_ready`` are both
   high. PERF_LVL_STALL counts the ``clk_core`` cycles in which
@@ -449,7 +456,11 @@ Specification, slave transfer responses).
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in the domain that it resets. No port accepts a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset. ``rst_fab_n`` must stay low for at least
+two ``clk_fab`` periods (5 ns). The fabric half is then in reset for at
+least three ``clk_fab`` edges, so an acknowledge of a transfer that the
+reset abandons has been seen, or has fallen, before the first new
+request.
 
 A core reset alone clears the lanes, the queue, the start sets, the slots
 and the register bank, as the Blackcap-RE Specification, section 4.2
@@ -466,12 +477,15 @@ pin.
 +-------------------+------------------------------------+------------------------------------+
 | Ports             | During the reset                   | After the release                  |
 +===================+====================================+====================================+
-| ``desc_ready``,   | low from the assertion of          | rise no earlier than the second    |
-| ``snap_ready``,   | ``rst_core_n``                     | edge. ``desc_ready`` and           |
-| ``lvl_ready``     |                                    | ``snap_ready`` are high from the   |
-| (core reset)      |                                    | third edge at the latest, and      |
-|                   |                                    | ``lvl_ready`` then follows section |
-|                   |                                    | 3                                  |
+| ``desc_ready``,   | low from the assertion of          | ``desc_ready`` and ``lvl_ready``   |
+| ``snap_ready``,   | ``rst_core_n``                     | rise at the second edge and        |
+| ``lvl_ready``     |                                    | ``snap_ready`` at the third, so    |
+| (core reset)      |                                    | the first transfer on the          |
+|                   |                                    | descriptor and level streams can   |
+|                   |                                    | take place at the third edge, and  |
+|                   |                                    | on the snapshot stream at the      |
+|                   |                                    | fourth. ``lvl_ready`` then follows |
+|                   |                                    | section 3                          |
 +-------------------+------------------------------------+------------------------------------+
 | ``res_valid``,    | ``res_valid`` is low from the      | ``res_valid`` is low until a new   |
 | ``res_ready``     | first edge after the assertion,    | candidate completes, and           |
@@ -497,11 +511,20 @@ pin.
 | AHB-Lite (core    | transfers through the bridge end   | a transfer through the bridge      |
 | reset)            | with ERROR, and CORE_RST answers   | whose address phase is sampled     |
 |                   | OKAY. A transfer pending at the    | before the tenth ``clk_fab`` edge  |
-|                   | assertion ends with OKAY if the    | after ``rst_core_n`` rises may end |
-|                   | core answered it before the reset, | with ERROR, and from the tenth     |
-|                   | and with ERROR otherwise. Either   | edge on it completes. CORE_RST     |
-|                   | way the reset clears what a write  | reads 1, and INIT and CTRL read 0  |
-|                   | changed                            |                                    |
+|                   | assertion ends with ERROR if the   | after ``rst_core_n`` rises may end |
+|                   | core had not answered it before    | with ERROR, and from the tenth     |
+|                   | the first ``clk_core`` edge of the | edge on it completes. CORE_RST     |
+|                   | reset, and with OKAY if it         | reads 1, and INIT and CTRL read 0  |
+|                   | answered at least one ``clk_fab``  |                                    |
+|                   | period before that edge. The core  |                                    |
+|                   | answers at the ``clk_core`` edge   |                                    |
+|                   | that ends cycle R + 2 (section     |                                    |
+|                   | 10.2). Between these bounds the    |                                    |
+|                   | transfer can end either way,       |                                    |
+|                   | because the answer may not have    |                                    |
+|                   | crossed into the fabric domain.    |                                    |
+|                   | Either way the reset clears what a |                                    |
+|                   | write changed                      |                                    |
 +-------------------+------------------------------------+------------------------------------+
 | PERF_RESULTS,     | both counters are cleared, and no  | both count from 0. The first event |
 | PERF_LVL_STALL    | event is counted                   | that can be counted is in the      |
@@ -518,8 +541,13 @@ pin.
 |                   | offered during the reset is        |                                    |
 |                   | captured, and its data phase holds |                                    |
 |                   | ``ahb_hreadyout`` low until the    |                                    |
-|                   | slave is out of reset. It then     |                                    |
-|                   | completes as usual                 |                                    |
+|                   | slave is out of reset. It is then  |                                    |
+|                   | served as a transfer whose address |                                    |
+|                   | phase is sampled at the second     |                                    |
+|                   | ``clk_fab`` edge after             |                                    |
+|                   | ``rst_fab_n`` rises, so the        |                                    |
+|                   | core-reset rules above apply from  |                                    |
+|                   | that edge                          |                                    |
 +-------------------+------------------------------------+------------------------------------+
 | core streams      | unaffected                         | unaffected                         |
 | (fabric reset)    |                                    |                                    |
@@ -603,7 +631,7 @@ listed below. Where the order is free, no result depends on it.
 +----------------------------+----------------------------------------------------------------+
 | lanes finishing in the     | results leave in rotating lane order, each at most 3 cycles    |
 | same cycle, result port    | later with ``res_ready`` high. The second result of a lane     |
-|                            | joins the order when its first has been taken                  |
+|                            | joins the order as section 5 states                            |
 +----------------------------+----------------------------------------------------------------+
 | INIT written while a       | the write takes effect at once, and the candidate takes each   |
 | candidate loads the init   | word as its load reads it, so the set can mix old and new      |
@@ -751,11 +779,12 @@ to either offset clears both counters in cycle R + 1.
 Note that the number of cycles from the AHB address phase to cycle R is
 not fixed, because the request passes a two-flop synchronizer (section 7).
 With both clocks free-running and no fabric edge within a few picoseconds
-of a ``clk_core`` edge, the bridge raises its request at the first
-``clk_fab`` edge after the address phase, and cycle R begins at the third
-``clk_core`` edge after that. Otherwise a read returns at least the events
-up to two cycles before the address phase and at most the events before
-the response, and a clearing write removes events within the same bounds.
+of a ``clk_core`` edge, the bridge raises its request at the ``clk_fab``
+edge after the one that samples the address phase, and cycle R begins at
+the third ``clk_core`` edge after that. Otherwise a read returns at least
+the events up to two cycles before the address phase and at most the
+events before the response, and a clearing write removes events within the
+same bounds.
 
 10.3  Resets
 ~~~~~~~~~~~~

@@ -590,8 +590,9 @@ result. It is 9 cycles when no other result waits. Lanes that finish in
 the same cycle take the result port in rotating order, so a result can wait
 ``LANES - 1`` more cycles. Each lane has two result entries, but only the
 older one of each lane takes part in the order, and the second joins it
-when the first has been taken. No more than ``LANES - 1`` results can
-therefore go ahead of a result. The latency is at most 12 cycles with
+later, at the point that the Blackcap-RE Interface Specification, section 5
+gives. No more than ``LANES - 1`` results can therefore go ahead of a
+result. The latency is at most 12 cycles with
 ``LANES = 4`` and ``res_ready`` held high, which is the limit of the
 specification. An assertion in the RTL checks both figures. The only stalls
 of a lane are the start-set job and a full result register.
