@@ -244,10 +244,10 @@ yet.
 |        | of old and new values.          |          | write INIT, set              |                              |
 |        |                                 |          | ``init_valid``.              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
-| RR-10  | An AHB transfer through the     | low      | It ends with OKAY when the   | ``resets``, a register read  |
-|        | bridge is pending when a core   |          | core answered before the     | in the bridge at the core    |
-|        | reset is asserted. The          |          | reset, and with ERROR        | reset, with either response  |
-|        | specification said it ends with |          | otherwise.                   | accepted                     |
+| RR-10  | An AHB transfer through the     | low      | The outcome depends on when  | ``resets``, a register read  |
+|        | bridge is pending when a core   |          | the core answered, as the    | in the bridge at the core    |
+|        | reset is asserted. The          |          | Interface Specification,     | reset, with either response  |
+|        | specification said it ends with |          | section 8 gives.             | accepted                     |
 |        | ERROR, but it can end with      |          |                              |                              |
 |        | OKAY.                           |          |                              |                              |
 +--------+---------------------------------+----------+------------------------------+------------------------------+
